@@ -1,0 +1,422 @@
+Feldkirch-DPD specification
+===========================
+
+Feldkirch-DPD adapts the predistortion coefficients of one transmit chain. It
+captures blocks of 256 sample pairs of actuator input x and observed error e
+for two bands, factors each band's weighted least-squares problem with complex
+Givens rotations (QR-RLS), solves both bands by back-substitution after each
+capture, and sends the stepped coefficients to the actuator on an AXI4-Stream.
+It is an ASAP7 hard macro at 1.0 GHz, built as eight copies of the hardened
+rotation tile ``tile`` (module ``dpd_tile``) inside the top level ``dpd``
+(module ``dpd_top``), with ten SRAMs at the top.
+
+The ports, registers, stream formats and the outcome of every meeting of two
+requests on one resource are in the interface specification. This document
+gives the arithmetic, the schedule, the floorplan and the clocking, and derives
+the main sizes and margins. The reference model (``model/dpd_model.py``)
+implements this document bit for bit.
+
+Sizing parameter
+----------------
+
+``CORDIC_ITERATIONS`` (N) in ``dpd_pkg`` sets the number of micro-rotations in
+every CORDIC pipeline. N can be 14 to 18. The schedule period T is 40 cycles.
+
+Number formats
+--------------
+
+All values are two's-complement integers with an implied binary point.
+``rnd(v, k)`` rounds v divided by 2^k to nearest with ties away from zero, and
+``sat_w(v)`` clamps v to the range of a w-bit signed number.
+
+.. code-block:: text
+
+   rnd(v, k) = (v >= 0) ? (v + 2^(k-1)) >> k : -((-v + 2^(k-1)) >> k)
+   sat_w(v)  = min(max(v, -2^(w-1)), 2^(w-1) - 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - fraction bits
+     - range
+   * - stream sample (x, e, I and Q)
+     - 16
+     - 15
+     - [-1, 1)
+   * - regressor and tile operand x
+     - 20
+     - 12
+     - [-128, 128)
+   * - stored factor element K²r (I and Q)
+     - 20
+     - 12
+     - [-128, 128)
+   * - CORDIC datapath
+     - 24
+     - 12
+     - [-2048, 2048)
+   * - scale β (configuration)
+     - 17, unsigned
+     - 16
+     - [0, 1]
+   * - pre-scale factor G
+     - 19, unsigned
+     - 18
+     - [0, 1]
+   * - solution w
+     - 22
+     - 16
+     - [-32, 32)
+   * - coefficient c
+     - 18
+     - 15
+     - [-4, 4)
+
+The CORDIC datapath has four guard bits above the 20-bit operand. Operands are
+below 2^19 in magnitude, CORDIC A grows them by at most K√2 (2.33) and CORDIC B
+by at most K times the length of its input vector, so no CORDIC value reaches
+2^22.
+
+Regressors
+----------
+
+Rows use samples 3 to 255 of a block, so a block gives 253 rows (row r uses
+sample n = r + 3). For band b, with o the other band, the regressors of sample
+n are formed from the stream samples as follows. Squares are exact.
+
+.. code-block:: text
+
+   p2_b(n) = rnd(xI_b(n)^2 + xQ_b(n)^2, 15)        unsigned, 17 bits, 15 fraction bits
+   p4_b(n) = rnd(p2_b(n)^2, 15)                     unsigned, 18 bits, 15 fraction bits
+   term 0:  u = rnd(x_b, 3)                          per component, I and Q
+   term 1:  u = sat_20(rnd(x_b * p2_b, 18))
+   term 2:  u = sat_20(rnd(x_b * p2_o, 18))
+   term 3:  u = sat_20(rnd(x_b * p4_b, 18))
+   error:   u = rnd(e_b, 3)
+
+Regressor j (1 to 16) of row r is term t = (j - 1) / 4 of sample n - m, with
+tap m = (j - 1) mod 4. Columns 1 to 4 are the linear taps, 5 to 8 the
+third-order self terms, 9 to 12 the cross terms and 13 to 16 the fifth-order
+terms. The error column input of row r is the error regressor of sample n.
+Coefficient index 0 to 15 on the output stream is column 1 to 16.
+
+Each sample needs 18 real products (four squares, two fourth powers, and three
+terms of two components for each band). Because the taps are earlier samples,
+only the tap-0 terms of a new sample are computed, and the others are shifted
+down a tap line.
+
+Rotation cells
+--------------
+
+Each band has a 16 x 16 upper-triangular factor R with a real diagonal and an
+error column z. Every capture starts from a zero factor: the first row of a
+capture (r = 0) reads every stored operand as zero. Cell (i, j) with j > i is
+an internal cell, (i, i) a boundary cell and (i, e) an error-column cell, which
+works as an internal cell. The input of cell (1, j) is regressor j, and the
+input of cell (i, j) for i > 1 is the x that cell (i-1, j) forwarded in the
+same row.
+
+The bank holds K²R, where K is the gain of N micro-rotations
+(K = prod over i < N of sqrt(1 + 2^-2i), 1.64676 for N from 14 to 18). The
+pre-scale multiplies the stored operand s by G, which carries β/K, and the
+post-scale multiplies the forwarded value by KINV2, which is 1/K².
+
+.. code-block:: text
+
+   KINV1 = round(2^18 / K)   = 159188
+   KINV2 = round(2^18 / K^2) =  96667
+   G     = rnd(β * KINV1, 16)               when processing starts
+   GB    = β * 4                            pre-scale factor of a bypassed row
+
+Micro-rotation
+~~~~~~~~~~~~~~
+
+Stage i (0 to N-1) of every CORDIC pipeline applies one micro-rotation to a
+pair (a, b) with a direction bit d. The shift is arithmetic, so it truncates
+toward minus infinity.
+
+.. code-block:: text
+
+   d = 1:  a' = a + (b >>> i),  b' = b - (a >>> i)
+   d = 0:  a' = a - (b >>> i),  b' = b + (a >>> i)
+
+In vectoring mode d is (b >= 0) before the stage, and the stage records d. In
+rotation mode d comes from a direction word. In a bypassed row, described
+below, the stages of an internal cell add nothing (a' = a, b' = b).
+
+Boundary cell (i, i)
+~~~~~~~~~~~~~~~~~~~~
+
+1. Quadrant pre-rotation of x = (xI, xQ), sign-extended to 24 bits: q = 0 if
+   xI >= 0, else q = 1 if xQ >= 0, else q = 2. q = 0 leaves x, q = 1 maps it
+   to (xQ, -xI) and q = 2 to (-xQ, xI).
+2. CORDIC A vectors (a, b) = x in N stages and records the bits σ. Its result
+   a_A is K|x|.
+3. The stored operand s is the I part of element (i, i), or zero in row 0.
+   CORDIC B vectors (rnd(s * G, 18), a_A) and records the bits τ. Its result
+   a_B is K² r_ii, and the element is written back as (sat_20(a_B), 0).
+4. The row is bypassed when x is zero and s is zero. The bypass bit goes with
+   the direction word.
+
+The φ word is {bypass, q, σ} (N + 3 bits, σ bit i is stage i) and the θ word
+is τ (N bits).
+
+Internal and error-column cell (i, j)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. x is pre-rotated by the q of the row's φ word, as above.
+2. CORDIC A rotates (a, b) = x by the σ bits, giving (xr, xi).
+3. The stored element s = (sI, sQ), or zero in row 0, is pre-scaled:
+   gI = rnd(sI * G, 18) and gQ = rnd(sQ * G, 18), with GB in place of G in a
+   bypassed row.
+4. CORDIC B rotates (gI, xr) and CORDIC C rotates (gQ, xi), both by the τ
+   bits, giving (aB, bB) and (aC, bC).
+5. The element is written back as (sat_20(aB), sat_20(aC)), and the cell
+   forwards x' = (sat_20(rnd(bB * KINV2, 18)), sat_20(rnd(bC * KINV2, 18))).
+   In a bypassed row the post-scale factor is 2^18, so x' equals x.
+
+A bypassed row leaves x unchanged and only scales the stored element by β,
+because sign steering on a zero vector would rotate by about 100 degrees. The
+forwarded x of an internal cell carries the phase of the row's boundary input,
+which is common to the whole remaining row and its error, so the least-squares
+solution is unchanged. Because β scales R on every row, the forgetting factor
+of the least-squares cost is β².
+
+Back-substitution
+-----------------
+
+After the last row both bands are solved for w in R w = z, from row 16 up to
+row 1. r_ij and z_i are the stored elements. A pivot below the floor gives a
+zero step and sets the row's status bit, because a single tone leaves pivots a
+few LSB above zero whose solutions would walk the coefficients to saturation.
+
+.. code-block:: text
+
+   floor = max(pivot floor register, 1)
+   for i = 16 down to 1:
+       r = I part of element (i, i)
+       if r < floor:  w_i = 0, flag row i
+       else:
+           acc  = z_i * 2^16 - sum over j > i of r_ij * w_j      complex, exact (48 bits)
+           e    = index of the leading one of r                  (0 to 19)
+           m    = floor(2^39 / (r << (19 - e)))                  21 bits
+           w_i  = sat_22(rnd(sat_24(acc >>> e) * m, 20))         I and Q separately
+   c_j = sat_18(c_j + rnd(w_j, 1 + step))                       I and Q separately
+
+The products r_ij w_j are complex: (rI wI - rQ wQ, rI wQ + rQ wI). Because acc
+is exact, the order of the sum does not change the result. The saturation of
+acc >>> e to 24 bits only acts where w saturates anyway. An update that
+saturates any coefficient component sets the saturation bit of its status
+word.
+
+Coefficient store
+-----------------
+
+The store holds 16 complex coefficients for each band. The reset set has
+coefficient 0 (linear, tap 0) equal to 1.0 (32768) in both bands and every
+other coefficient zero. The store is loaded with the reset set after rst_n and
+after each coefficient-reset request, and the reset set is then sent as a full
+update, so that the store and the actuator always hold the same set.
+
+Folding onto the tiles
+----------------------
+
+Each band has 136 factor elements and 16 error-column elements, 304
+operations a row for both bands and 38 for each tile. Tile k (0 to 7) holds
+columns k + 1 and 16 - k of both bands and error-column rows 2k + 1 and 2k + 2
+of both bands.
+
+.. list-table:: Operation index in a tile (also the bank word address)
+   :header-rows: 1
+
+   * - operations
+     - index
+   * - column k + 1, rows 1 to k + 1
+     - 19b + (i - 1)
+   * - column 16 - k, rows 1 to 16 - k
+     - 19b + (k + 1) + (i - 1)
+   * - error column, rows 2k + 1 and 2k + 2
+     - 19b + 17 + (i - 2k - 1)
+
+Here b is 0 for band A and 1 for band B. A forwarded x stays in its tile's x
+store, except the error-column x of row 2k + 2, which crosses to tile k + 1.
+The x store has 34 slots: 16 for the forwarding operations of each band and
+one link slot for each band (slot 17b + 16).
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the scheduler presents an operation on the
+tile's ``op_`` ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - issue; x store read, or external operand on ``x_ext``
+   * - 1
+     - x operand and operation registered; φ word on ``dir_phi_in``
+   * - 2
+     - quadrant pre-rotation
+   * - 3 to N + 2
+     - CORDIC A, one stage a cycle
+   * - N - 1
+     - bank read address on ``fac_raddr``
+   * - N
+     - bank read data on ``fac_rdata``, registered
+   * - N + 1 to N + 2
+     - pre-scale; θ request on ``dir_theta_req`` in N + 1, θ word on ``dir_theta_in`` in N + 2
+   * - N + 3
+     - φ word of a boundary on ``dir_phi_out``
+   * - N + 3 to 2N + 2
+     - CORDIC B and C
+   * - 2N + 3
+     - θ word of a boundary on ``dir_theta_out``
+   * - 2N + 3 to 2N + 5
+     - post-scale, rounding and saturation
+   * - 2N + 6
+     - result on ``fac_w*`` and, where it forwards to the next tile, on ``x_link_out``
+   * - 2N + 7
+     - element written in the bank; own forwarded x readable in the x store
+
+The factor loop, from the read address to the write, is N + 8 cycles (24 at
+N = 16), within the required 40 + 2(N - 16).
+
+Schedule
+~~~~~~~~
+
+The schedule is a static modulo schedule of period T = 40. Operation (b, i, j)
+of row r issues at cycle 40r + o(b, i, j) after the first period starts, where
+the offset o is fixed. Each tile issues at most one operation a cycle, so the
+offsets of one tile's 38 operations are distinct modulo 40. Where o is above
+40 the tile works on several rows at once, about 25 at the deepest point.
+
+The offsets obey these rules, derived from the pipeline above and from the one
+register at the tile output and the one in the direction hub that each
+boundary word passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bound
+   * - direction words of the row's boundary (i, i)
+     - N + 4 <= o(i, j) - o(i, i) <= T + N + 2
+   * - x from cell (i-1, j) in the same tile
+     - 2N + 7 <= o(i, j) - o(i-1, j) <= T + 2N + 6
+   * - error-column x from the previous tile
+     - 2N + 8 <= o(i, e) - o(i-1, e) <= T + 2N + 7
+   * - row 1 takes its operands from the regressors of the current period
+     - 0 <= o(1, j) < T
+
+The lower bounds make every operand arrive in time. The upper bounds make every
+direction word and x store slot live until its last reader, because the next
+row rewrites them T cycles later. A bank word is read T cycles after its last
+read and T - N - 8 cycles after its write, so no read meets a write to its own
+address, and each bank port serves one access a cycle.
+
+The reference model builds the offsets with a list scheduler: rows in order,
+in each row both boundaries first, then each band's cells in column order and
+the error-column cell last, each operation at its earliest legal cycle whose
+slot is free in its tile. It checks the result for slot, lane, bank-port, x
+store and dependency conflicts at N = 14 to 18, and writes the tables of
+``rtl/dpd_schedule_pkg.sv``, which the scheduler reads.
+
+Direction network
+~~~~~~~~~~~~~~~~~
+
+The hub holds one φ word and one θ word for each band and row (32 of each
+kind). Each word is written by the one tile that holds its boundary, so the
+hub has no write arbitration. Each tile has a φ lane and a θ lane, one word a
+cycle each. The φ lane is read at issue from the scheduler's operation and the
+θ lane from the tile's request N + 1 cycles later. One shared lane would not
+serve, because φ and θ words of different rows are due in the same cycle.
+
+Capture budget
+--------------
+
+From the last beat of a block to the status beat, at N = 16 and T = 40:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - hand-off and tap priming (four reads, 72 products)
+     - 80
+   * - rows 1 to 252 enter at one a period
+     - 10,080
+   * - drain of the last row (largest offset plus 2N + 8)
+     - about 1,000
+   * - back-substitution
+     - at most 400
+   * - update, 32 coefficient beats and status
+     - 40
+   * - total
+     - about 11,600, within 12,000
+
+The locked goal scales the bound with the factor loop, 40 cycles at N = 16.
+The workload run of the testbench measures the figure.
+
+Floorplan
+---------
+
+The die is an L whose bounding box is about 3:2, with its northeast quarter
+cut out for the transmit datapath. The SRAMs are placed unturned, mirrored or
+turned by 180 degrees only (R0, R180, MX, MY), because ASAP7 is a FinFET
+process whose fins and gates run in one direction.
+
+.. list-table:: First estimate, replaced at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tile outline
+     - 62 x 116 um, portrait, eight identical
+   * - bounding box
+     - 438 x 292 um, notch 219 x 146 um
+   * - south row
+     - T2 to T7, west to east, 12 um channels
+   * - bank row
+     - 30 um above the south row, each factor bank (8.36 x 28 um) beside its tile
+   * - northwest
+     - T0 and T1 above the bank row, mirrored (MX) to face it, and the hub east of T1
+   * - north edge
+     - the spare height, about 30 um, along the die's edge
+
+Six tiles of 62 um and five channels of 12 um take 432 um of the 438 um
+width. The south arm is 116 + 30 = 146 um high. The hub holds the capture
+buffers (16.72 x 84 um) and capture unit next to the ``s_axis_`` pins on the
+notch's west edge, the scheduler, basis generator and direction network at the
+inner corner, and back-substitution and the output in the bank row under the
+notch, next to the ``m_axis_`` pins on the notch's south edge. ``clk`` enters
+at the inner corner, and the scan pins are on the south edge. Every tile lies
+within about 260 um of the inner corner, so each hop of the direction network
+is one registered cycle.
+
+Tiles route on M1 to M5 and carry their supply pins on M5. The top routes
+signals on M1 to M7 and carries the power mesh on M8 and M9. Static IR drop is
+shared out as 1% in the tile and 2% at the top.
+
+In each tile the placement script puts every CORDIC-pipeline and scale
+register in bit order: the registers of one stage stand in a column, bit b in
+row b of its slice band, with columns in pipeline order and folded so that
+each pipeline starts and ends on the tile's bank-row side. The registers are
+then fixed, and a check reads them on their sites in the routed database.
+
+Clocking and test
+-----------------
+
+``clk`` is the only clock, 1.0 GHz in mode ``func`` and 100 MHz in mode
+``shift``, where ``scan_en`` is held at 1. Clock gates are ICG cells behind the
+wrapper ``dpd_clock_gate``, with the test enable on ``scan_en``. A tile's
+pipelines are gated off between captures. Both SRAM macros have typical-only
+Liberty views, so their timing is an estimate and carries a 10% derate.
+
+Scan is full. Flops become SDFH scan flops by the project's script, and chains
+are stitched by location inside each tile and at the top. Every chain enters
+and leaves on the south edge.
