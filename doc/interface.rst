@@ -134,7 +134,7 @@ are ignored, and so is a beat to an address not listed.
    * - 0x03
      - pivot floor
      - 19:0
-     - 64
+     - 256
      - a pivot (stored K²r_ii) below max(floor, 1) gives a zero step
    * - 0x04
      - settle

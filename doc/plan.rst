@@ -54,8 +54,8 @@ All values are two's-complement integers with an implied binary point.
      - 12
      - [-128, 128)
    * - CORDIC datapath
-     - 24
-     - 12
+     - 28
+     - 16
      - [-2048, 2048)
    * - scale β (configuration)
      - 17, unsigned
@@ -74,10 +74,17 @@ All values are two's-complement integers with an implied binary point.
      - 15
      - [-4, 4)
 
-The CORDIC datapath has four guard bits above the 20-bit operand. Operands are
-below 2^19 in magnitude, CORDIC A grows them by at most K√2 (2.33) and CORDIC B
-by at most K times the length of its input vector, so no CORDIC value reaches
-2^22.
+The CORDIC datapath has four guard bits above the 20-bit operand and four
+below it. Operands are below 2^19 in magnitude in operand units, CORDIC A grows
+them by at most K√2 (2.33) and CORDIC B by at most K times the length of its
+input vector, so no CORDIC value reaches 2^26.
+
+The four low guard bits keep the truncation of the micro-rotations from biasing
+the factor. Without them, a small negative b shifts to -1 in every late stage
+and adds one LSB to a, about 4 LSB a vectoring pass, so that pivots of columns
+that carry no new information settle near 4/(1 - β) and the update of a block
+at -14 dBFS left more error than no update. With them, the model's solution
+leaves the same weighted error as a floating-point solution.
 
 Regressors
 ----------
@@ -130,6 +137,9 @@ post-scale multiplies the forwarded value by KINV2, which is 1/K².
    G     = rnd(β * KINV1, 16)               when processing starts
    GB    = β * 4                            pre-scale factor of a bypassed row
 
+Values enter the CORDIC datapath shifted left by the four guard bits, and
+leave it rounded by ``rnd(v, 4)``.
+
 Micro-rotation
 ~~~~~~~~~~~~~~
 
@@ -149,14 +159,14 @@ below, the stages of an internal cell add nothing (a' = a, b' = b).
 Boundary cell (i, i)
 ~~~~~~~~~~~~~~~~~~~~
 
-1. Quadrant pre-rotation of x = (xI, xQ), sign-extended to 24 bits: q = 0 if
+1. Quadrant pre-rotation of x = (xI, xQ), shifted left by 4 into 28 bits: q = 0 if
    xI >= 0, else q = 1 if xQ >= 0, else q = 2. q = 0 leaves x, q = 1 maps it
    to (xQ, -xI) and q = 2 to (-xQ, xI).
 2. CORDIC A vectors (a, b) = x in N stages and records the bits σ. Its result
    a_A is K|x|.
 3. The stored operand s is the I part of element (i, i), or zero in row 0.
-   CORDIC B vectors (rnd(s * G, 18), a_A) and records the bits τ. Its result
-   a_B is K² r_ii, and the element is written back as (sat_20(a_B), 0).
+   CORDIC B vectors (rnd(s * G, 14), a_A) and records the bits τ. Its result
+   a_B is K² r_ii, and the element is written back as (sat_20(rnd(a_B, 4)), 0).
 4. The row is bypassed when x is zero and s is zero. The bypass bit goes with
    the direction word.
 
@@ -166,15 +176,16 @@ is τ (N bits).
 Internal and error-column cell (i, j)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. x is pre-rotated by the q of the row's φ word, as above.
+1. x, shifted left by 4, is pre-rotated by the q of the row's φ word, as above.
 2. CORDIC A rotates (a, b) = x by the σ bits, giving (xr, xi).
 3. The stored element s = (sI, sQ), or zero in row 0, is pre-scaled:
-   gI = rnd(sI * G, 18) and gQ = rnd(sQ * G, 18), with GB in place of G in a
+   gI = rnd(sI * G, 14) and gQ = rnd(sQ * G, 14), with GB in place of G in a
    bypassed row.
 4. CORDIC B rotates (gI, xr) and CORDIC C rotates (gQ, xi), both by the τ
    bits, giving (aB, bB) and (aC, bC).
-5. The element is written back as (sat_20(aB), sat_20(aC)), and the cell
-   forwards x' = (sat_20(rnd(bB * KINV2, 18)), sat_20(rnd(bC * KINV2, 18))).
+5. The element is written back as (sat_20(rnd(aB, 4)), sat_20(rnd(aC, 4))),
+   and the cell forwards
+   x' = (sat_20(rnd(bB * KINV2, 22)), sat_20(rnd(bC * KINV2, 22))).
    In a bypassed row the post-scale factor is 2^18, so x' equals x.
 
 A bypassed row leaves x unchanged and only scales the stored element by β,
@@ -293,7 +304,7 @@ The schedule is a static modulo schedule of period T = 40. Operation (b, i, j)
 of row r issues at cycle 40r + o(b, i, j) after the first period starts, where
 the offset o is fixed. Each tile issues at most one operation a cycle, so the
 offsets of one tile's 38 operations are distinct modulo 40. Where o is above
-40 the tile works on several rows at once, about 25 at the deepest point.
+40 the tile works on several rows at once, 23 at the deepest point at N = 16.
 
 The offsets obey these rules, derived from the pipeline above and from the one
 register at the tile output and the one in the direction hub that each
@@ -319,12 +330,75 @@ row rewrites them T cycles later. A bank word is read T cycles after its last
 read and T - N - 8 cycles after its write, so no read meets a write to its own
 address, and each bank port serves one access a cycle.
 
-The reference model builds the offsets with a list scheduler: rows in order,
-in each row both boundaries first, then each band's cells in column order and
-the error-column cell last, each operation at its earliest legal cycle whose
-slot is free in its tile. It checks the result for slot, lane, bank-port, x
-store and dependency conflicts at N = 14 to 18, and writes the tables of
-``rtl/dpd_schedule_pkg.sv``, which the scheduler reads.
+The offsets are built on a lattice. Boundary (i, i) of band b issues at
+(i - 1) D + b B, where the row spacing D is the boundary-to-boundary loop
+3N + 11 plus a few spare cycles and B offsets band B from band A. The cell
+that feeds the next boundary issues within the spare cycles after N + 4, and
+every other cell within a window of width min(D - 2N - 8, T + 2N + 6 - D)
+from N + 4 after its boundary. That width makes any two choices in successive
+rows of one column meet the x store and link rules, so each tile's slots can
+be assigned by a bipartite matching of operations to free slots. A plain list
+scheduler (rows in order, each operation at its earliest free slot) does not
+close at any N, because full slots push a boundary late and leave a later
+cell an empty window.
+
+.. list-table:: Schedule from the reference model
+   :header-rows: 1
+
+   * - N
+     - D
+     - B
+     - largest offset
+     - deepest lag (periods)
+     - capture estimate
+     - bound
+   * - 14
+     - 54
+     - 1
+     - 830
+     - 20
+     - 11,466
+     - 10,800
+   * - 15
+     - 57
+     - 4
+     - 878
+     - 21
+     - 11,516
+     - 11,400
+   * - 16
+     - 59
+     - 2
+     - 907
+     - 22
+     - 11,547
+     - 12,000
+   * - 17
+     - 62
+     - 4
+     - 955
+     - 23
+     - 11,597
+     - 12,600
+   * - 18
+     - 65
+     - 1
+     - 1,002
+     - 25
+     - 11,646
+     - 13,200
+
+The capture estimate is 80 + 252 T + the largest offset + 2N + 8 + 400 + 40,
+and the bound is 12,000 scaled by the factor loop, 300 (2N + 8). N = 14 and
+N = 15 miss it, so the sizing takes N from 16 to 18.
+
+``model/schedule.py`` checks the result at N = 14 to 18, statically against
+the rules and cycle by cycle over all 253 rows (tile issue, bank ports, lanes,
+tile outputs, the link, and the value held in every x store slot, link slot
+and hub word at each read), and writes the tables of
+``rtl/dpd_schedule_pkg.sv``, which the scheduler reads. A tile's own x store
+write and a link write can fall in one cycle, so the x store has two write
+ports.
 
 Direction network
 ~~~~~~~~~~~~~~~~~
@@ -351,13 +425,13 @@ From the last beat of a block to the status beat, at N = 16 and T = 40:
    * - rows 1 to 252 enter at one a period
      - 10,080
    * - drain of the last row (largest offset plus 2N + 8)
-     - about 1,000
+     - 947
    * - back-substitution
      - at most 400
    * - update, 32 coefficient beats and status
      - 40
    * - total
-     - about 11,600, within 12,000
+     - 11,547, within 12,000
 
 The locked goal scales the bound with the factor loop, 40 cycles at N = 16.
 The workload run of the testbench measures the figure.

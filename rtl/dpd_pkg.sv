@@ -13,7 +13,8 @@ package dpd_pkg;
 
   // operand and datapath widths
   localparam int OPERAND_WIDTH = 20;
-  localparam int CORDIC_WIDTH = 24;
+  localparam int CORDIC_WIDTH = 28;
+  localparam int GUARD_BITS = 4;
   localparam int SCALE_WIDTH = 19;
   localparam int PHI_WIDTH = CORDIC_ITERATIONS + 3;
   localparam int THETA_WIDTH = CORDIC_ITERATIONS;
