@@ -186,7 +186,8 @@ while one is pending has no further effect.
 
 A coefficient-reset request discards the block being filled, if any. It is
 acted on in idle or fill at once, at the end of process in place of solve, and
-in send after the update being sent. The store is then loaded with the reset
+in solve or send after the update has been sent. Requests that arrive while
+one is pending are merged. The store is then loaded with the reset
 set, which is sent as an update with the reset bit set in its status word. A
 pending arm request stays pending.
 
@@ -232,8 +233,9 @@ coefficients 0 to 15, followed by one status beat.
    * - 63:58
      - zero
 
-The drop count is sampled when the status beat is first presented, and beats
-dropped after that count toward the next status beat.
+The drop count is sampled when the status beat is first presented. A beat
+offered in that cycle or later counts toward the next status beat. Beats
+written to a block that a coefficient reset discards are not counted.
 
 Reset
 -----
@@ -242,8 +244,11 @@ Reset
 rising edges of ``clk``, which clears the two register stages that carry it to
 the tiles and every pipeline valid bit behind them.
 
-While ``rst_n`` is low, and in the first cycle after the first rising edge at
-which it is sampled high, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. A
+From the cycle after the first rising edge at which ``rst_n`` is sampled low
+until the first cycle after the first rising edge at which it is sampled high,
+``s_axis_tready`` and ``m_axis_tvalid`` are 0. Both are registers, so in the
+cycle in which ``rst_n`` first falls they still show their earlier values, and
+a beat accepted in that cycle is lost with the rest of the block. A
 beat offered in that first cycle is not taken, and it is taken in the next
 cycle. Reset returns every register listed above to its reset value, drops a
 block being filled or processed, and clears the drop count and the sequence
@@ -273,8 +278,10 @@ Requests that meet
      - The next block is not armed until the status beat is accepted and the
        settle count has elapsed, so a stalled ``m_axis_tready`` delays the
        next capture and never overwrites an update.
-   * - configuration beat and processing start in one cycle
-     - The beat acts on the next block.
+   * - configuration beat and processing start
+     - Scale, step and floor are taken two cycles after the block's last
+       sample beat. A configuration beat accepted up to two cycles after that
+       beat acts on the block, and a later one on the next block.
    * - arm and coefficient-reset requests in one beat
      - The reset set is sent first, and the block is armed after it.
 
