@@ -353,7 +353,7 @@ pipeline in the specification, counted from the operation's issue in cycle 0.
    * - ``x_link_in_valid``, ``x_link_in_band``, ``x_link_in_i``, ``x_link_in_q``
      - in
      - 1, 1, 20, 20
-     - error-column x from the previous tile, written to link slot 17b + 16
+     - error-column x from the previous tile, registered and written to link slot 17b + 16 one cycle later, so an operation issued two cycles after it can read it
    * - ``x_link_out_valid``, ``x_link_out_band``, ``x_link_out_i``, ``x_link_out_q``
      - out
      - 1, 1, 20, 20
@@ -401,7 +401,7 @@ pipeline in the specification, counted from the operation's issue in cycle 0.
    * - ``cfg_enable``
      - in
      - 1
-     - clock enable of the pipelines, 1 from before the first issue until 2N + 8 cycles after the last
+     - clock enable of the pipelines, registered in the tile: 1 from at least one cycle before the first issue until 2N + 8 cycles after the last issue of any tile, so that link writes into the next tile are also covered
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 1, 1

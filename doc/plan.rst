@@ -171,7 +171,8 @@ Boundary cell (i, i)
    the direction word.
 
 The φ word is {bypass, q, σ} (N + 3 bits, σ bit i is stage i) and the θ word
-is τ (N bits).
+is τ (N bits). A bypass word always has q = 0, because its boundary input is
+zero, and q = 3 never occurs (the tile treats it as 2).
 
 Internal and error-column cell (i, j)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

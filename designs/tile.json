@@ -1,0 +1,88 @@
+{
+  "top": "dpd_tile",
+  "files": [
+    "rtl/dpd_pkg.sv",
+    "rtl/dpd_schedule_pkg.sv",
+    "rtl/dpd_clock_gate.sv",
+    "rtl/dpd_cordic_stage.sv",
+    "rtl/dpd_quadrant.sv",
+    "rtl/dpd_carry_save_tree.sv",
+    "rtl/dpd_prescale.sv",
+    "rtl/dpd_postscale.sv",
+    "rtl/dpd_x_store.sv",
+    "rtl/dpd_tile_control.sv",
+    "rtl/dpd_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dpd_tb",
+    "files": [
+      "rtl/dpd_backsub.sv",
+      "rtl/dpd_backsub_lane.sv",
+      "rtl/dpd_basis.sv",
+      "rtl/dpd_basis_multiplier.sv",
+      "rtl/dpd_capture.sv",
+      "rtl/dpd_capture_buffer.sv",
+      "rtl/dpd_coefficients.sv",
+      "rtl/dpd_complex_mac.sv",
+      "rtl/dpd_control.sv",
+      "rtl/dpd_direction_hub.sv",
+      "rtl/dpd_factor_bank.sv",
+      "rtl/dpd_reciprocal.sv",
+      "rtl/dpd_scheduler.sv",
+      "rtl/dpd_top.sv",
+      "tb/dpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=config_mid_capture",
+      "+test=backpressure",
+      "+test=dropped",
+      "+test=silent_band",
+      "+test=full_scale",
+      "+test=one_tone",
+      "+test=reset_mid_traffic",
+      "+test=reset_min_length",
+      "+test=coefficient_reset",
+      "+test=arm_while_busy"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dpd_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tile_func.sdc",
+      "constraints/tile_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
