@@ -169,7 +169,7 @@ module dpd_capture
     if (!rst_n) begin
       cfg_beta <= 17'd65208;
       cfg_step <= 4'd1;
-      cfg_floor <= 20'd64;
+      cfg_floor <= 20'd256;
       cfg_settle <= 16'd256;
       cfg_continuous <= 1'b0;
     end else if (config_valid) begin
