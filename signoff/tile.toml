@@ -27,3 +27,31 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Port budgets of the tile, derived from the top's in the tile's SDC
+[[timing.port]]
+name = "*"
+input_ns = [0.15, 0.3]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fac_rdata*"
+input_ns = [0.15, 0.33]
+
+[[timing.port]]
+name = "fac_*"
+output_ns = [-0.05, 0.15]
+
+[[timing.port]]
+name = "dir_*"
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "x_link_out_*"
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_out"
+output_ns = [0.0, 0.3]
