@@ -16,7 +16,7 @@ TILE_OPENROAD = TILE_BUILD=$(TILE_BUILD) TILE_UTILIZATION=$(TILE_UTILIZATION) \
   TILE_ASPECT=$(TILE_ASPECT) VT_FLAVOURS="$(TILE_VT)" \
   openroad -no_init -no_splash -threads $(TILE_THREADS) -exit
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check-slices tile-image tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check-slices tile-image tile-clean tile-global-check tile-check-floorplan
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/3_pdn.odb
@@ -40,8 +40,11 @@ $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl
 $(TILE_BUILD)/4_1_slices.odb: $(TILE_BUILD)/3_pdn.odb flow/tile/slices.tcl
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_1_slices.log flow/tile/slices.tcl
 
-$(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/4_1_slices.odb flow/tile/place.tcl flow/common/scan_stitch.tcl \
+$(TILE_BUILD)/4_2_global.odb: $(TILE_BUILD)/4_1_slices.odb flow/tile/global.tcl flow/common/scan_stitch.tcl \
     constraints/tile_func.sdc
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_2_global.log flow/tile/global.tcl
+
+$(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/4_2_global.odb flow/tile/place.tcl constraints/tile_func.sdc
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_place.log flow/tile/place.tcl
 
 # report timing one corner a session
@@ -66,3 +69,16 @@ $(TILE_BUILD)/dpd_tile_FF.lib: $(TILE_BUILD)/4_place.odb flow/tile/abstract.tcl
 
 tile-clean:
 	rm -rf $(TILE_BUILD)
+
+# global placement with the checks that CI makes
+# A constraint that matches nothing only warns in OpenSTA, so its warning
+# fails the target here.
+tile-global-check: $(TILE_BUILD)/4_2_global.odb flow/tile/global_check.tcl constraints/tile_func.sdc
+	mkdir -p $(TILE_BUILD)/reports
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_2_check.log flow/tile/global_check.tcl
+	! grep -E "Warning:.*(not found|matches no|no .* matched)" $(TILE_BUILD)/logs/4_2_global.log $(TILE_BUILD)/logs/4_2_check.log
+
+# hold the placed tile to the floorplan and scan targets
+TILE_CHECK_DB ?= $(TILE_BUILD)/4_2_global.odb
+tile-check-floorplan: $(TILE_CHECK_DB) flow/tile/check_floorplan.tcl
+	TILE_CHECK_DB=$(TILE_CHECK_DB) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/check_floorplan.log flow/tile/check_floorplan.tcl
