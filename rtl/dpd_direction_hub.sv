@@ -29,8 +29,10 @@ module dpd_direction_hub
   logic [BANDS-1:0][COLUMNS-1:0][THETA_WIDTH-1:0] theta;
   logic [TILES-1:0][PHI_WIDTH-1:0]                phi_lane;
   logic [TILES-1:0][THETA_WIDTH-1:0]              theta_lane;
+  logic                                           phi_select;
+  logic                                           theta_select;
 
-  // Tile and column flag that hold the boundary of a row
+  // Locate the boundary of a row
   function automatic int boundary_tile(input int row);
     return (row < TILES) ? row : COLUMNS - 1 - row;
   endfunction
@@ -39,12 +41,12 @@ module dpd_direction_hub
     return row >= TILES;
   endfunction
 
-  // Rows of the internal and error-column cells of a tile
+  // List the rows a tile reads
   function automatic logic lane_reads_row(input int tile, input int row);
     return row < COLUMNS - 1 - tile || row / 2 == tile;
   endfunction
 
-  // Decode the boundary words into their band and row
+  // Decode the boundary writes
   always_comb begin
     for (int b = 0; b < BANDS; b++) begin
       for (int r = 0; r < COLUMNS; r++) begin
@@ -58,7 +60,7 @@ module dpd_direction_hub
     end
   end
 
-  // Store the words of every band and row
+  // Store the direction words
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANDS; b++) begin
       for (int r = 0; r < COLUMNS; r++) begin
@@ -70,9 +72,9 @@ module dpd_direction_hub
     end
   end
 
-  // Select the words of the rows that each tile rotates
-  // A tile's lane carries only the rows of its internal and error-column
-  // cells, so the lane multiplexer has no input that the tile never reads.
+  // Select the lane words
+  // A lane multiplexes only the rows of its tile's internal and error-column
+  // cells, so it carries no input that its tile never reads.
   always_comb begin
     for (int k = 0; k < TILES; k++) begin
       phi_lane[k] = '0;
@@ -80,17 +82,17 @@ module dpd_direction_hub
       for (int b = 0; b < BANDS; b++) begin
         for (int r = 0; r < COLUMNS; r++) begin
           if (lane_reads_row(k, r)) begin
-            phi_lane[k] = phi_lane[k]
-                          | ({PHI_WIDTH{op_band[k] == 1'(b) && op_row[k] == 4'(r)}} & phi[b][r]);
-            theta_lane[k] = theta_lane[k]
-                            | ({THETA_WIDTH{dir_theta_req_band[k] == 1'(b) && dir_theta_req_row[k] == 4'(r)}} & theta[b][r]);
+            phi_select = op_band[k] == 1'(b) && op_row[k] == 4'(r);
+            theta_select = dir_theta_req_band[k] == 1'(b) && dir_theta_req_row[k] == 4'(r);
+            phi_lane[k] = phi_lane[k] | ({PHI_WIDTH{phi_select}} & phi[b][r]);
+            theta_lane[k] = theta_lane[k] | ({THETA_WIDTH{theta_select}} & theta[b][r]);
           end
         end
       end
     end
   end
 
-  // Register the phi lanes at issue and the theta lanes at request
+  // Register the lanes
   always_ff @(posedge clk) begin
     for (int k = 0; k < TILES; k++) begin
       if (op_valid[k])
@@ -100,7 +102,7 @@ module dpd_direction_hub
     end
   end
 
-  // Check the lane reads against the writes and the folding
+  // Check the lane reads
   for (genvar k = 0; k < TILES; k++) begin : g_check
     always @(posedge clk) begin
       if (rst_n && op_valid[k])

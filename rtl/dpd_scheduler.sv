@@ -39,7 +39,7 @@ module dpd_scheduler
   localparam int ROUND_BIAS = 1 << 15;
   localparam logic [31:0] KINV1_BITS = 32'(KINV1);
 
-  // Find the slot of the last issue in the last period
+  // Find the last issue slot
   function automatic int last_issue_slot();
     int last;
     last = 0;
@@ -71,13 +71,13 @@ module dpd_scheduler
   logic [16:0]                         gain_high;
   logic [1:0]                          gain_low;
 
-  // Wait for the first row after the start
+  // Wait for the first row
   always_ff @(posedge clk) begin
     if (!rst_n)
       waiting <= 1'b0;
     else if (process_start)
       waiting <= 1'b1;
-    else if (basis_ready)
+    else if (start)
       waiting <= 1'b0;
   end
 
@@ -106,7 +106,7 @@ module dpd_scheduler
     end
   end
 
-  // Advance the regressors before period 0 and at the end of each period with rows left
+  // Advance the regressor row
   always_ff @(posedge clk) begin
     if (!rst_n)
       period_advance <= 1'b0;
@@ -114,7 +114,7 @@ module dpd_scheduler
       period_advance <= start || (running && slot[PERIOD-1] && period < 9'(LAST_ROW));
   end
 
-  // Look up the schedule one cycle ahead of the issue
+  // Look up the schedule
   always_ff @(posedge clk) begin
     if (!rst_n)
       lookup_active <= 1'b0;
@@ -144,7 +144,7 @@ module dpd_scheduler
       lookup_entry[k] <= table_entry;
     end
 
-    // Issue when the operation's row lies in the block
+    // Issue the rows of the block
     assign entry = lookup_entry[k];
     assign row = {1'b0, lookup_period} - {4'b0, entry.lag};
     assign issue = lookup_active && entry.valid && !row[9] && row <= 10'(LAST_ROW);
@@ -169,7 +169,7 @@ module dpd_scheduler
       op_write_slot[k] <= entry.write_slot;
     end
 
-    // Select the row-1 operand of the operation's column
+    // Select the row-1 operand
     always_comb begin
       case (entry.column)
         2'd0: begin
@@ -193,7 +193,7 @@ module dpd_scheduler
     end
   end
 
-  // Signal the end 2N + 8 cycles after the last issue
+  // Signal the end after the drain
   always_ff @(posedge clk) begin
     if (!rst_n)
       drain_count <= '0;
@@ -210,7 +210,7 @@ module dpd_scheduler
       process_done <= drain_count == 6'd1;
   end
 
-  // Enable the tiles for the whole processing
+  // Enable the tiles
   always_ff @(posedge clk) begin
     if (!rst_n)
       tile_enable <= 1'b0;
@@ -220,7 +220,7 @@ module dpd_scheduler
       tile_enable <= 1'b0;
   end
 
-  // Latch the scale for the block
+  // Latch the scale
   always_ff @(posedge clk) begin
     if (!rst_n)
       beta <= '0;
@@ -257,13 +257,13 @@ module dpd_scheduler
 
   assign cfg_bypass_scale = {beta, 2'b00};
 
-  // Check the staging bank at every advance
+  // Check the staging bank
   always @(posedge clk) begin
     if (rst_n && period_advance)
       assert (basis_ready);
   end
 
-  // Check that a block starts only while the scheduler is idle
+  // Check the start
   always @(posedge clk) begin
     if (rst_n && process_start)
       assert (!waiting && !running && !tile_enable);

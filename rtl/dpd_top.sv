@@ -99,7 +99,8 @@ module dpd_top
   logic [TILES-1:0][THETA_WIDTH-1:0]             dir_theta_in;
 
   // error-column links and tile scan outputs
-  // The last tile forwards no link, and the flow's scan stitching connects the tile chains.
+  // The last tile's link output has no reader. The flow's scan stitching
+  // connects the tile scan outputs.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TILES:0]                                x_link_valid;
   logic [TILES:0]                                x_link_band;
@@ -129,13 +130,15 @@ module dpd_top
   logic [31:0]                                   pivot_flags;
   logic                                          saturated;
 
-  // Register the reset for the top units, then once more for the tiles
+  // Register the reset, twice for the tiles
   always_ff @(posedge clk) begin
     rst_top_n <= rst_n;
     rst_tile_n <= rst_top_n;
   end
 
-  // Close both streams from the first cycle of reset
+  // Gate the stream handshakes with the registered reset
+  // The capture and output registers clear one cycle after rst_n is sampled
+  // low, so without the gate a beat could still transfer in that cycle.
   assign s_axis_tready = capture_ready && rst_top_n;
   assign m_axis_tvalid = coefficient_valid && rst_top_n;
 
@@ -191,7 +194,7 @@ module dpd_top
     .solve_active              (solve_active)
   );
 
-  // Capture buffers, written by capture and read by the basis generator
+  // Capture buffers
   dpd_capture_buffer u_buffer_0 (
     .clk           (clk),
     .write         (buffer_write[0]),
@@ -283,7 +286,7 @@ module dpd_top
   assign x_link_i[0] = '0;
   assign x_link_q[0] = '0;
 
-  // Rotation tiles and their factor banks
+  // Rotation tiles
   for (genvar k = 0; k < TILES; k++) begin : g_tile
     dpd_tile u_tile (
       .clk                  (clk),
@@ -337,7 +340,7 @@ module dpd_top
     );
   end
 
-  // Give the bank read ports to back-substitution while it solves
+  // Switch the bank reads to back-substitution
   for (genvar k = 0; k < TILES; k++) begin : g_bank
     logic                     read;
     logic [ADDRESS_WIDTH-1:0] read_address;
