@@ -125,3 +125,12 @@ the parts of ``model/check_model.py``.
        beat is accepted and the settle count has elapsed. Buffers keep
        alternating.
      - bench run ``arm_while_busy``
+   * - S4
+     - The first synthesis of the top level's own logic gave about 70,000
+       cells against the 54,000 that the locked size allows. Back-substitution
+       with one complex multiply-accumulate per band was 25,000 of them.
+     - high
+     - The bands are solved one after the other on one lane of two real
+       multipliers (11,800 cells, 618 cycles a solve). The capture still
+       meets its bound.
+     - top synthesis cell count; bench run ``workload`` (capture_cycles)

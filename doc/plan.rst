@@ -217,6 +217,12 @@ few LSB above zero whose solutions would walk the coefficients to saturation.
            w_i  = sat_22(rnd(sat_24(acc >>> e) * m, 20))         I and Q separately
    c_j = sat_18(c_j + rnd(w_j, 1 + step))                       I and Q separately
 
+The unit solves band A and then band B on one lane of two real multipliers,
+which form the I and Q parts of a complex term in two cycles and also apply
+the reciprocal. A solve takes 618 cycles. Solving the bands in parallel took
+352 cycles but twice the hardware, about 25,000 cells, which the top level's
+cell limit cannot hold.
+
 The products r_ij w_j are complex: (rI wI - rQ wQ, rI wQ + rQ wI). Because acc
 is exact, the order of the sum does not change the result. The saturation of
 acc >>> e to 24 bits only acts where w saturates anyway. An update that
@@ -358,38 +364,38 @@ cell an empty window.
      - 1
      - 830
      - 20
-     - 11,466
+     - 11,684
      - 10,800
    * - 15
      - 57
      - 4
      - 878
      - 21
-     - 11,516
+     - 11,734
      - 11,400
    * - 16
      - 59
      - 2
      - 907
      - 22
-     - 11,547
+     - 11,765
      - 12,000
    * - 17
      - 62
      - 4
      - 955
      - 23
-     - 11,597
+     - 11,815
      - 12,600
    * - 18
      - 65
      - 1
      - 1,002
      - 25
-     - 11,646
+     - 11,864
      - 13,200
 
-The capture estimate is 80 + 252 T + the largest offset + 2N + 8 + 400 + 40,
+The capture estimate is 80 + 252 T + the largest offset + 2N + 8 + 618 + 40,
 and the bound is 12,000 scaled by the factor loop, 300 (2N + 8). N = 14 and
 N = 15 miss it, so the sizing takes N from 16 to 18.
 
@@ -428,11 +434,11 @@ From the last beat of a block to the status beat, at N = 16 and T = 40:
    * - drain of the last row (largest offset plus 2N + 8)
      - 947
    * - back-substitution
-     - at most 400
+     - 618
    * - update, 32 coefficient beats and status
      - 40
    * - total
-     - 11,547, within 12,000
+     - 11,765, within 12,000; the workload measures 11,773
 
 The locked goal scales the bound with the factor loop, 40 cycles at N = 16.
 The workload run of the testbench measures the figure.

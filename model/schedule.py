@@ -16,7 +16,7 @@ ITERATIONS = (14, 15, 16, 17, 18)
 
 # capture phases outside the rows, in cycles
 PRIMING_CYCLES = 80
-BACKSUB_CYCLES = 400
+BACKSUB_CYCLES = 618
 UPDATE_CYCLES = 40
 
 # op_forward codes

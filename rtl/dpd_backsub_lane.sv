@@ -1,158 +1,218 @@
-// Back-substitution lane of one band
+// Back-substitution lane of one component
 
 module dpd_backsub_lane
   import dpd_pkg::*;
 #(
-  localparam int SCALED_WIDTH = 24,
-  localparam int RECIPROCAL_WIDTH = 21
+  parameter bit NEGATE_PARTNER = 1'b0,
+  localparam int MULTIPLICAND_WIDTH = 24,
+  localparam int SHIFT_WIDTH = 5
 ) (
-  input  logic                                 clk,
-  input  logic                                 rst_n,
-  input  logic [OPERAND_WIDTH-1:0]             pivot_floor,
-  input  logic                                 op_accumulate,
-  input  logic                                 op_pivot,
-  input  logic                                 op_error,
-  input  logic                                 op_first,
-  input  logic [3:0]                           op_row,
-  input  logic [3:0]                           op_column,
-  input  logic [2*OPERAND_WIDTH-1:0]           fetch_data,
-  input  logic                                 solution_write,
-  input  logic                                 solution_quadrature,
-  input  logic [3:0]                           solution_row,
-  input  logic [SOLUTION_WIDTH-1:0]            solution_value,
-  output logic                                 scaled_valid,
-  output logic                                 scaled_quadrature,
-  output logic [3:0]                           scaled_row,
-  output logic signed [SCALED_WIDTH-1:0]       scaled_value,
-  output logic [RECIPROCAL_WIDTH-1:0]          reciprocal,
-  output logic                                 reciprocal_below_floor
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  load_accumulate,
+  input  logic                                  load_quotient,
+  input  logic                                  load_swap,
+  input  logic                                  load_first,
+  input  logic [OPERAND_WIDTH-1:0]              fetch_value,
+  input  logic [MULTIPLICAND_WIDTH-1:0]         partner,
+  input  logic [SOLUTION_WIDTH-1:0]             weight,
+  input  logic [SHIFT_WIDTH-1:0]                shift,
+  output logic [MULTIPLICAND_WIDTH-1:0]         multiplicand,
+  output logic [SOLUTION_WIDTH-1:0]             solution
 );
 
-  localparam int ACCUMULATOR_WIDTH = 48;
-  localparam int SHIFT_WIDTH = 5;
-  localparam int SCALED_MAX = 2 ** (SCALED_WIDTH - 1) - 1;
+  // Fifteen terms of two products below 2^40 each and z * 2^16 stay below
+  // 2^46, so 47 bits hold the row sum exactly.
+  localparam int ACCUMULATOR_WIDTH = 47;
+  localparam int DIGITS = SOLUTION_WIDTH / 2;
+  localparam int MULTIPLE_WIDTH = MULTIPLICAND_WIDTH + 1;
+  localparam int PARTIAL_ROWS = DIGITS + 1;
+  localparam int QUOTIENT_WIDTH = 25;
+  localparam int QUOTIENT_LSB = 20;
+  localparam int SCALED_MAX = 2 ** (MULTIPLICAND_WIDTH - 1) - 1;
+  localparam int SCALED_TOP = MULTIPLICAND_WIDTH - 1;
+  localparam int MAX_SHIFT = OPERAND_WIDTH - 1;
+  localparam int ABOVE_BITS = ACCUMULATOR_WIDTH - 1 - SCALED_TOP;
+  localparam int SOLUTION_MAX = 2 ** (SOLUTION_WIDTH - 1) - 1;
+  localparam logic [ACCUMULATOR_WIDTH-1:0] ROUNDING_HALF = ACCUMULATOR_WIDTH'(1) << (QUOTIENT_LSB - 1);
 
-  // The error-column term enters the sum as z * 2^16 by a multiply with
-  // -2^16, because every term is subtracted.
-  localparam logic [SOLUTION_WIDTH-1:0] ERROR_WEIGHT = -(SOLUTION_WIDTH'(1) << 16);
+  // The radix-4 rows carry their sign bits inverted, and the sign constant
+  // takes away the weights of the inverted bits.
+  function automatic logic [ACCUMULATOR_WIDTH-1:0] sign_constant();
+    logic [ACCUMULATOR_WIDTH-1:0] constant;
+    constant = '0;
+    for (int k = 0; k < DIGITS; k++)
+      constant = constant - (ACCUMULATOR_WIDTH'(1) << (MULTIPLE_WIDTH - 1 + 2 * k));
+    return constant;
+  endfunction
 
-  // fetch stage
-  logic       fetch_accumulate;
-  logic       fetch_pivot;
-  logic       fetch_error;
-  logic       fetch_first;
-  logic [3:0] fetch_row;
-  logic [3:0] fetch_column;
+  localparam logic [ACCUMULATOR_WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
-  // solutions of the rows solved so far
-  logic [COLUMNS-1:0][SOLUTION_WIDTH-1:0] solution_i;
-  logic [COLUMNS-1:0][SOLUTION_WIDTH-1:0] solution_q;
-  logic [SOLUTION_WIDTH-1:0]              weight_i;
-  logic [SOLUTION_WIDTH-1:0]              weight_q;
+  // Each row holds -2, -1, 0, 1 or 2 times the multiplicand, inverted for a
+  // negative digit, whose missing one is added in the constant row.
+  function automatic logic [MULTIPLE_WIDTH-1:0] booth_row(input logic [2:0] code,
+                                                         input logic [MULTIPLICAND_WIDTH-1:0] value);
+    logic                      one;
+    logic                      two;
+    logic [MULTIPLE_WIDTH-1:0] multiple;
+    one = code[1] ^ code[0];
+    two = (code[2] && !code[1] && !code[0]) || (!code[2] && code[1] && code[0]);
+    multiple = ({MULTIPLE_WIDTH{one}} & {value[MULTIPLICAND_WIDTH-1], value})
+             | ({MULTIPLE_WIDTH{two}} & {value, 1'b0});
+    multiple = multiple ^ {MULTIPLE_WIDTH{code[2]}};
+    return {!multiple[MULTIPLE_WIDTH-1], multiple[MULTIPLE_WIDTH-2:0]};
+  endfunction
 
-  // pivot and row sum
-  logic                                pivot_start;
-  logic [OPERAND_WIDTH-1:0]            pivot;
-  logic [SHIFT_WIDTH-1:0]              reciprocal_shift;
-  logic                                sum_valid;
-  logic                                sum_quadrature;
-  logic [3:0]                          sum_row;
-  logic signed [ACCUMULATOR_WIDTH-1:0] sum;
-  logic signed [ACCUMULATOR_WIDTH-1:0] shifted;
+  // operand stage
+  logic [MULTIPLICAND_WIDTH-1:0] swapped;
+  logic [MULTIPLICAND_WIDTH-1:0] scaled;
+  logic                          operand_accumulate;
+  logic                          operand_quotient;
+  logic                          operand_first;
 
-  // register the operation
+  // partial products
+  logic [2*DIGITS:0]                              code;
+  logic [ACCUMULATOR_WIDTH-1:0]                   correction;
+  logic [PARTIAL_ROWS-1:0][ACCUMULATOR_WIDTH-1:0] rows;
+  logic [ACCUMULATOR_WIDTH-1:0]                   tree_sum;
+  logic [ACCUMULATOR_WIDTH-1:0]                   tree_carry;
+
+  // product stage
+  logic                         product_accumulate;
+  logic                         product_quotient;
+  logic                         product_first;
+  logic                         product_negative;
+  logic [ACCUMULATOR_WIDTH-1:0] product_sum;
+  logic [ACCUMULATOR_WIDTH-1:0] product_carry;
+
+  // accumulator and quotient
+  logic signed [ACCUMULATOR_WIDTH-1:0]   accumulator;
+  logic signed [ACCUMULATOR_WIDTH-1:0]   base;
+  logic signed [ACCUMULATOR_WIDTH-1:0]   total;
+  logic [ACCUMULATOR_WIDTH-2:SCALED_TOP] differs_above;
+  logic [ACCUMULATOR_WIDTH-2:SCALED_TOP] shift_mask;
+  logic                                  scaled_overflow;
+  logic [MULTIPLICAND_WIDTH-1:0]         scaled_low;
+  logic signed [QUOTIENT_WIDTH-1:0]      quotient;
+
+  // Take the other part of the element for the second half of a term. The
+  // partner holds an element part then, so 21 bits carry its negation.
+  assign swapped = NEGATE_PARTNER ? MULTIPLICAND_WIDTH'(-signed'(partner[OPERAND_WIDTH:0])) : partner;
+
+  // Scale the finished row sum by the pivot exponent and saturate to 24
+  // bits. The sum overflows when a bit from 23 + e upward differs from its
+  // sign, so only the 24 kept bits pass through the shifter.
+  assign differs_above = accumulator[ACCUMULATOR_WIDTH-2:SCALED_TOP] ^ {ABOVE_BITS{accumulator[ACCUMULATOR_WIDTH-1]}};
+  assign shift_mask = {ABOVE_BITS{1'b1}} << shift;
+  assign scaled_overflow = |(differs_above & shift_mask);
+  assign scaled_low = MULTIPLICAND_WIDTH'(accumulator[SCALED_TOP+MAX_SHIFT:0] >> shift);
+
+  always_comb begin
+    if (!scaled_overflow)
+      scaled = scaled_low;
+    else if (accumulator[ACCUMULATOR_WIDTH-1])
+      scaled = MULTIPLICAND_WIDTH'(-SCALED_MAX - 1);
+    else
+      scaled = MULTIPLICAND_WIDTH'(SCALED_MAX);
+  end
+
+  // load the multiplicand
+  always_ff @(posedge clk) begin
+    if (load_quotient)
+      multiplicand <= scaled;
+    else if (load_swap)
+      multiplicand <= swapped;
+    else
+      multiplicand <= MULTIPLICAND_WIDTH'(signed'(fetch_value));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_accumulate <= 1'b0;
-      fetch_pivot <= 1'b0;
+      operand_accumulate <= 1'b0;
+      operand_quotient <= 1'b0;
     end else begin
-      fetch_accumulate <= op_accumulate;
-      fetch_pivot <= op_pivot;
+      operand_accumulate <= load_accumulate;
+      operand_quotient <= load_quotient;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_error <= op_error;
-    fetch_first <= op_first;
-    fetch_row <= op_row;
-    fetch_column <= op_column;
+    operand_first <= load_first;
   end
 
-  // select the weight of the term
-  assign weight_i = fetch_error ? ERROR_WEIGHT : solution_i[fetch_column];
-  assign weight_q = fetch_error ? '0 : solution_q[fetch_column];
+  // recode the weight in radix 4, with a zero below bit 0
+  assign code = {weight, 1'b0};
 
-  // accumulate the row, which the error-column term ends
-  dpd_complex_mac #(
-    .TAG_WIDTH (4)
-  ) u_mac (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .operand_valid     (fetch_accumulate),
-    .operand_first     (fetch_first),
-    .operand_last      (fetch_error),
-    .operand_tag       (fetch_row),
-    .element_i         (fetch_data[OPERAND_WIDTH-1:0]),
-    .element_q         (fetch_data[2*OPERAND_WIDTH-1:OPERAND_WIDTH]),
-    .weight_i          (weight_i),
-    .weight_q          (weight_q),
-    .result_valid      (sum_valid),
-    .result_quadrature (sum_quadrature),
-    .result_tag        (sum_row),
-    .result            (sum)
+  // form the rows, with the ones of the negative digits in the constant row
+  for (genvar k = 0; k < DIGITS; k++) begin : g_digit
+    assign rows[k] = ACCUMULATOR_WIDTH'(booth_row(code[2*k+2:2*k], multiplicand)) << (2 * k);
+    assign correction[2*k] = code[2*k+2];
+    assign correction[2*k+1] = 1'b0;
+  end
+
+  assign correction[ACCUMULATOR_WIDTH-1:2*DIGITS] = SIGN_CONSTANT[ACCUMULATOR_WIDTH-1:2*DIGITS];
+  assign rows[DIGITS] = correction;
+
+  // reduce the rows to one carry-save pair
+  dpd_carry_save_tree #(
+    .ROWS  (PARTIAL_ROWS),
+    .WIDTH (ACCUMULATOR_WIDTH)
+  ) u_tree (
+    .rows  (rows),
+    .sum   (tree_sum),
+    .carry (tree_carry)
   );
 
-  // divide by the pivot
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      pivot_start <= 1'b0;
+    if (!rst_n) begin
+      product_accumulate <= 1'b0;
+      product_quotient <= 1'b0;
+    end else begin
+      product_accumulate <= operand_accumulate;
+      product_quotient <= operand_quotient;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first <= operand_first;
+    product_negative <= multiplicand[MULTIPLICAND_WIDTH-1];
+    product_sum <= tree_sum;
+    product_carry <= tree_carry;
+  end
+
+  // A quotient multiplies by the negated reciprocal, so that every product
+  // is subtracted. Its base is half an output LSB, one less for a negative
+  // scaled sum, which rounds ties away from zero.
+  always_comb begin
+    if (product_first)
+      base = '0;
+    else if (product_quotient)
+      base = ROUNDING_HALF - ACCUMULATOR_WIDTH'(product_negative);
     else
-      pivot_start <= fetch_pivot;
+      base = accumulator;
   end
 
+  assign total = base - signed'(product_sum) - signed'(product_carry);
+
+  // subtract the product from the row sum
   always_ff @(posedge clk) begin
-    if (fetch_pivot)
-      pivot <= fetch_data[OPERAND_WIDTH-1:0];
+    if (product_accumulate)
+      accumulator <= total;
   end
 
-  dpd_reciprocal u_reciprocal (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (pivot_start),
-    .pivot       (pivot),
-    .pivot_floor (pivot_floor),
-    .reciprocal  (reciprocal),
-    .shift       (reciprocal_shift),
-    .below_floor (reciprocal_below_floor)
-  );
-
-  // shift the sum by the pivot exponent and saturate to 24 bits
-  assign shifted = sum >>> reciprocal_shift;
-
+  // keep the rounded quotient
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      scaled_valid <= 1'b0;
+    quotient <= total[QUOTIENT_LSB+QUOTIENT_WIDTH-1:QUOTIENT_LSB];
+  end
+
+  // saturate the quotient to 22 bits
+  always_comb begin
+    if (quotient > QUOTIENT_WIDTH'(SOLUTION_MAX))
+      solution = SOLUTION_WIDTH'(SOLUTION_MAX);
+    else if (quotient < -QUOTIENT_WIDTH'(SOLUTION_MAX) - 1)
+      solution = SOLUTION_WIDTH'(-SOLUTION_MAX - 1);
     else
-      scaled_valid <= sum_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    scaled_quadrature <= sum_quadrature;
-    scaled_row <= sum_row;
-    if (shifted > ACCUMULATOR_WIDTH'(SCALED_MAX))
-      scaled_value <= SCALED_WIDTH'(SCALED_MAX);
-    else if (shifted < -ACCUMULATOR_WIDTH'(SCALED_MAX) - 1)
-      scaled_value <= SCALED_WIDTH'(-SCALED_MAX - 1);
-    else
-      scaled_value <= SCALED_WIDTH'(shifted);
-  end
-
-  // store the solution for the rows above
-  always_ff @(posedge clk) begin
-    if (solution_write && !solution_quadrature)
-      solution_i[solution_row] <= solution_value;
-    if (solution_write && solution_quadrature)
-      solution_q[solution_row] <= solution_value;
+      solution = SOLUTION_WIDTH'(quotient);
   end
 
 endmodule
