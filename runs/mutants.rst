@@ -58,5 +58,4 @@ of the RTL, and all eleven runs pass on each, which agrees with the reasoning
 but does not prove it. The argument for the x store holds only at N = 16.
 
 After the new tests: top, 45 caught, 1 proved equivalent, 5 survived; tile,
-48 caught, 1 equivalent, 2 survived. Both pass the bars (26 of 30 and 14 of
-20).
+48 caught, 1 equivalent, 2 survived. Both levels pass the mutants check.

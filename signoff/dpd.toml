@@ -25,9 +25,9 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "dpd_tile"
-lef = "build/tile/abstract/dpd_tile.lef"
+lef = "build/tile/dpd_tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/abstract/dpd_tile_SS.lib", fast = "build/tile/abstract/dpd_tile_FF.lib", typical = "build/tile/abstract/dpd_tile_TT.lib" }
+lib = { slow = "build/tile/dpd_tile_SS.lib", fast = "build/tile/dpd_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
