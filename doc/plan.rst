@@ -451,33 +451,34 @@ cut out for the transmit datapath. The SRAMs are placed unturned, mirrored or
 turned by 180 degrees only (R0, R180, MX, MY), because ASAP7 is a FinFET
 process whose fins and gates run in one direction.
 
-.. list-table:: First estimate, replaced at RTL freeze
+.. list-table:: Outline from the first placed tile, replaced at RTL freeze
    :header-rows: 1
 
    * - item
      - value
    * - tile outline
-     - 62 x 116 um, portrait, eight identical
+     - 75.6 x 138.24 um at 60% utilization, portrait, eight identical (first estimate 62 x 116 um)
    * - bounding box
-     - 438 x 292 um, notch 219 x 146 um
+     - 519.6 x 336.48 um, notch 259.8 x 168.24 um
    * - south row
      - T2 to T7, west to east, 12 um channels
    * - bank row
      - 30 um above the south row, each factor bank (8.36 x 28 um) beside its tile
    * - northwest
      - T0 and T1 above the bank row, mirrored (MX) to face it, and the hub east of T1
-   * - north edge
-     - the spare height, about 30 um, along the die's edge
 
-Six tiles of 62 um and five channels of 12 um take 432 um of the 438 um
-width. The south arm is 116 + 30 = 146 um high. The hub holds the capture
+The width is six tiles, five 12 um channels and two 3 um margins
+(6 x 75.6 + 5 x 12 + 6 = 519.6 um). The height is two tiles and the bank row
+(2 x 138.24 + 30 = 306.5 um) with the spare 30 um as a strip along the north
+edge, so the box is 1.54:1 and the notch is the northeast quarter.
+The hub holds the capture
 buffers (16.72 x 84 um) and capture unit next to the ``s_axis_`` pins on the
 notch's west edge, the scheduler, basis generator and direction network at the
 inner corner, and back-substitution and the output in the bank row under the
 notch, next to the ``m_axis_`` pins on the notch's south edge. ``clk`` enters
-at the inner corner, and the scan pins are on the south edge. Every tile lies
-within about 260 um of the inner corner, so each hop of the direction network
-is one registered cycle.
+at the inner corner, and the scan pins are on the south edge. The centre of
+every tile lies within about 240 um of the inner corner (T7 is the farthest),
+so each hop of the direction network is one registered cycle.
 
 Tiles route on M1 to M5 and carry their supply pins on M5. The top routes
 signals on M1 to M7 and carries the power mesh on M8 and M9. Static IR drop is
