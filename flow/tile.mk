@@ -22,7 +22,8 @@ tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/3_pdn.odb
 tile-place: $(TILE_BUILD)/reports/4_place_timing_SS.txt $(TILE_BUILD)/reports/4_place_timing_FF.txt \
   tile-check-slices tile-image
-tile-abstract: $(TILE_BUILD)/dpd_tile.lef $(TILE_BUILD)/dpd_tile_SS.lib $(TILE_BUILD)/dpd_tile_FF.lib
+tile-abstract: $(TILE_BUILD)/dpd_tile.lef $(TILE_BUILD)/dpd_tile_SS.lib $(TILE_BUILD)/dpd_tile_FF.lib \
+  $(TILE_BUILD)/dpd_tile_TT.lib
 
 $(TILE_BUILD)/1_synth.v: $(TILE_RTL) flow/common/synth.tcl
 	mkdir -p $(TILE_BUILD)/logs
@@ -66,6 +67,10 @@ $(TILE_BUILD)/dpd_tile_SS.lib $(TILE_BUILD)/dpd_tile.lef &: $(TILE_BUILD)/4_plac
 
 $(TILE_BUILD)/dpd_tile_FF.lib: $(TILE_BUILD)/4_place.odb flow/tile/abstract.tcl
 	CORNERS=FF $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/abstract_FF.log flow/tile/abstract.tcl
+
+# The typical view serves sign-off's typical corner and power.
+$(TILE_BUILD)/dpd_tile_TT.lib: $(TILE_BUILD)/4_place.odb flow/tile/abstract.tcl
+	CORNERS=TT $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/abstract_TT.log flow/tile/abstract.tcl
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

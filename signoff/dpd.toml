@@ -27,7 +27,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "dpd_tile"
 lef = "build/tile/dpd_tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/dpd_tile_SS.lib", fast = "build/tile/dpd_tile_FF.lib" }
+lib = { slow = "build/tile/dpd_tile_SS.lib", fast = "build/tile/dpd_tile_FF.lib", typical = "build/tile/dpd_tile_TT.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
