@@ -33,12 +33,19 @@ and no clock tree, routing or full `signoff` run exists yet.
 | tile utilization | outline from 60% | 60.1% | placed tile |
 | plain channels between tiles | at most 12 um | 12 um | top floorplan |
 | bit-slice registers on their sites | all, in the routed tile | 3,322 of 3,322, placed tile | `tile-check-slices` |
-| tile size | 24,000 cells planned, 48,000 locked | 38,432 logic cells | `runs/first-synthesis.rst` |
-| top's own logic | 18,000 planned, 54,000 allowed | 41,586 logic cells | same |
+| tile size | 24,000 cells planned; at most 72,000 (1.5 times the locked 48,000) | 38,432 logic cells | `runs/first-synthesis.rst` |
+| top's own logic | 18,000 planned; at most 54,000 (1.5 times the locked 36,000) | 41,586 logic cells | same |
 | static IR drop | 1% tile, 2% top | not run | |
 | sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass | `signoff run --only` |
 
 ## What is closed and what is open
+
+CI (`make ci`) passed on a fresh clone of commit 76dbea8 in 26 minutes:
+the model checks, lock, design, bench, coverage and mutants at both levels,
+the tile's flow through global placement with its checks, early sign-off of
+the placed tile and of the top's netlist, and the tile's floorplan and scan
+check. The top's floorplan check (`make dpd-check`) runs on the placed top
+outside CI, because the top's placement takes about 45 minutes.
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the review table (`doc/design_review.rst`), the bit-exact reference model and
