@@ -6,9 +6,21 @@ BUILD := build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all model-check schedule cases lint ci signoff views clean
+.PHONY: all model-check schedule cases lint ci signoff views clean FORCE
 
-all: dpd-place
+all: dpd-final
+
+# content stamps
+# A stamp is rewritten only when its file's content changes, so targets that
+# depend on stamps follow content, not dates. A stamp made for the first
+# time is dated at the epoch: the build folder is kept across checkouts and
+# its results stand until an input really changes.
+STAMPS := $(BUILD)/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; elif [ -e $@ ]; then mv $@.new $@; else mv $@.new $@; touch -d @1 $@; fi
 
 # reference model and schedule
 model-check:
@@ -20,13 +32,20 @@ schedule:
 cases:
 	$(PYTHON) tests/make_cases.py
 
-# flow of each level
+# flow of each level, and the project's own checks
 -include flow/tile.mk
 -include flow/dpd.mk
+-include flow/check/checks.mk
+-include tests/checks.mk
+
+# sign-off of both levels and the project's own checks
+# Every part runs even when one before it fails; the summary lists each.
+signoff: tile-final tile-abstract tile-reports dpd-final
+	bash flow/signoff.sh
 
 # continuous integration
 ci:
 	bash .ci/checks.sh
 
 clean:
-	rm -rf $(BUILD)/tile $(BUILD)/dpd $(BUILD)/signoff
+	rm -rf $(BUILD)/tile $(BUILD)/dpd $(BUILD)/signoff $(STAMPS)

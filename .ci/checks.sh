@@ -36,7 +36,7 @@ check "function checks of the top" signoff_partial build/ci-dpd-function.log \
 check "tile flow through global placement" make tile-global-check THREADS=8
 check "early sign-off of the placed tile" signoff_partial build/ci-tile-early.log \
   signoff/tile.toml --early build/tile/4_2_global.odb --out build/signoff/ci-tile-early -j 6
-check "top synthesis and the tile's views" make dpd-synth tile-abstract
+check "top synthesis and the tile's views" make dpd-synth tile-abstract TILE_VIEW_STAGE=4_place
 check "early sign-off of the top's netlist" signoff_partial build/ci-dpd-early.log \
   signoff/dpd.toml --early build/dpd/1_synth.v --out build/signoff/ci-dpd-early -j 6
 check "floorplan and scan targets of the tile" make tile-check-floorplan

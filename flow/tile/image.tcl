@@ -1,9 +1,11 @@
-# Tile placement picture
+# Tile layout picture
 
 set build $::env(TILE_BUILD)
-read_db $build/4_place.odb
+set stage [expr {[info exists ::env(TILE_IMAGE_STAGE)] ? $::env(TILE_IMAGE_STAGE) : "4_place"}]
+set name [dict get {4_place tile_place 6_final tile_route} $stage]
+read_db $build/$stage.odb
 save_image -width 400 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Rows/asap7sc7p5t false} \
-  $build/reports/tile_place.png
+  $build/reports/$name.png

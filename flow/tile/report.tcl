@@ -4,14 +4,28 @@ set build $::env(TILE_BUILD)
 set stage $::env(TILE_REPORT_STAGE)
 read_db $build/$stage.odb
 source flow/common/platform.tcl
+set ::clock_tree_built [expr {$stage ni {4_place 4_2_global}}]
 read_sdc constraints/tile_func.sdc
-estimate_parasitics -placement
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# extract the routed tile, or estimate the wires of earlier stages
+if {$stage eq "6_final"} {
+  set parasitics "extracted"
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {$stage eq "5_1_grt"} {
+  set parasitics "estimated from global routing"
+  estimate_parasitics -global_routing
+} else {
+  set parasitics "estimated from placement"
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set corner [lindex $corners 0]
 set report_file $build/reports/${stage}_timing_$corner.txt
 
 # summarize slack
 set summary [open $report_file w]
-puts $summary "corner $corner, parasitics estimated from placement"
+puts $summary "corner $corner, parasitics $parasitics"
 puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -77,6 +91,7 @@ close $summary
 # report the paths in full
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $report_file
+report_clock_skew >> $report_file
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
