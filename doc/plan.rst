@@ -451,13 +451,13 @@ cut out for the transmit datapath. The SRAMs are placed unturned, mirrored or
 turned by 180 degrees only (R0, R180, MX, MY), because ASAP7 is a FinFET
 process whose fins and gates run in one direction.
 
-.. list-table:: Outline from the first placed tile, replaced at RTL freeze
+.. list-table:: Outline, fixed at RTL freeze
    :header-rows: 1
 
    * - item
      - value
    * - tile outline
-     - 75.6 x 138.24 um at 60% utilization, portrait, eight identical (first estimate 62 x 116 um)
+     - 75.6 x 138.24 um (core 73.44 x 136.08 um) at 60% utilization, portrait, eight identical
    * - bounding box
      - 519.6 x 336.48 um, notch 259.8 x 168.24 um
    * - south row
@@ -466,6 +466,31 @@ process whose fins and gates run in one direction.
      - 30 um above the south row, each factor bank (8.36 x 28 um) beside its tile
    * - northwest
      - T0 and T1 above the bank row, mirrored (MX) to face it, and the hub east of T1
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b6fd616. The outline is derived from the placed
+tile of that RTL (run tile-place in the run table), whose standard cells
+without taps cover 6,002.3 um2 after placement and repair:
+
+* core area at 60% utilization: 6,002.3 / 0.60 = 10,003.8 um2;
+* core width at the portrait aspect of 1.871: sqrt(10,003.8 / 1.871) =
+  73.12 um, rounded up with the 1.08 um margins to whole sites and M5 tracks
+  (0.432 um): die width 75.6 um, core width 73.44 um;
+* core height: 10,003.8 / 73.44 = 136.22 um, to whole double rows (0.54 um):
+  136.08 um, die height 136.08 + 2 x 1.08 = 138.24 um; the placed cells fill
+  6,002.3 / (73.44 x 136.08) = 60.1% of the core;
+* die width: six tiles, five 12 um channels and two 3 um margins,
+  6 x 75.6 + 5 x 12 + 2 x 3 = 519.6 um;
+* die height: two tiles, the 30 um bank row and a 30 um strip along the
+  north edge, 2 x (138.24 + 30) = 336.48 um (1.54:1);
+* notch: the northeast quarter, 519.6 / 2 x 336.48 / 2 = 259.8 x 168.24 um;
+* die area of the L: 519.6 x 336.48 - 259.8 x 168.24 = 174,835.0 - 43,708.8
+  = 131,126.3 um2.
+
+The floorplan of the first placed tile was already sized this way, so the
+frozen outline equals it, and both levels are built to it.
 
 The width is six tiles, five 12 um channels and two 3 um margins
 (6 x 75.6 + 5 x 12 + 6 = 519.6 um). The height is two tiles and the bank row

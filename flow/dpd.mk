@@ -1,4 +1,9 @@
-# Top-level flow: synthesis, floorplan and grid, placement
+# Top-level flow: synthesis, floorplan and grid, placement, clock tree,
+# routing, GDS
+#
+# Source files and the tile's views enter by their content stamps (see the
+# Makefile), so a fresh checkout over a kept build folder rebuilds only what
+# changed.
 
 DPD_DIR := $(BUILD)/dpd
 DPD_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -6,7 +11,7 @@ DPD_THREADS ?= $(THREADS)
 DPD_TILE_VIEWS ?= $(or $(TILE_BUILD),$(BUILD)/tile)
 DPD_RTL ?= $(filter-out rtl/dpd_tile.sv,$(wildcard rtl/*.sv))
 DPD_SDC := constraints/dpd_func.sdc constraints/dpd_shift.sdc
-DPD_SCRIPTS := flow/common/platform.tcl flow/dpd/settings.tcl
+DPD_SCRIPTS := $(call content,flow/common/platform.tcl flow/dpd/settings.tcl constraints/dpd_func.sdc)
 
 # macro views
 # The SRAMs have typical views only, which serve at every corner.
@@ -21,20 +26,36 @@ DPD_MACRO_ENV := \
 	MACRO_LIBS_FF="$(DPD_TILE_VIEWS)/dpd_tile_FF.lib" \
 	DPD_DIR=$(DPD_DIR)
 
+# the tile's views by content: a view rewritten unchanged rebuilds nothing
+# Synthesis reads the slow view only for the tile's ports, and placement
+# needs the abstract, so the timing views enter at the clock tree, where the
+# tiles' insertion delays and all later repair depend on them.
+DPD_TILE_LIB_STAMPS := $(call content,$(DPD_TILE_LIBS))
+$(call content,$(DPD_TILE_LEF)): $(DPD_TILE_LEF)
+$(call content,$(DPD_VIEWS_TILE_SS)): $(DPD_VIEWS_TILE_SS)
+$(call content,$(DPD_TILE_VIEWS)/dpd_tile_FF.lib): $(DPD_TILE_VIEWS)/dpd_tile_FF.lib
+$(call content,$(DPD_DIR)/1_synth.v): $(DPD_DIR)/1_synth.v
+
 DPD_OPENROAD = $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_THREADS) -exit
 
-.PHONY: dpd-synth dpd-floorplan dpd-place dpd-check
+.PHONY: dpd-synth dpd-floorplan dpd-place dpd-cts dpd-route dpd-final dpd-gds dpd-check dpd-check-final
 
 dpd-synth: $(DPD_DIR)/1_synth.v
 dpd-floorplan: $(DPD_DIR)/3_pdn.odb
 dpd-place: $(DPD_DIR)/4_place.odb
+dpd-cts: $(DPD_DIR)/4_cts.odb
+dpd-route: $(DPD_DIR)/5_1_grt.odb
+dpd-final: $(DPD_DIR)/6_final.odb $(DPD_DIR)/6_final.gds
+dpd-gds: $(DPD_DIR)/6_final.gds
 dpd-check: $(DPD_DIR)/4_place.odb
+	CHECK_DB=$< openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl
+dpd-check-final: $(DPD_DIR)/6_final.odb
 	CHECK_DB=$< openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl
 
 # synthesis with the tiles and SRAMs as black boxes
 # The tile comes from its Liberty view, as a hardened block, so its RTL
 # stays out of the file list.
-$(DPD_DIR)/1_synth.v: $(DPD_RTL) $(DPD_TILE_LIBS) flow/dpd/synth.tcl flow/common/synth.tcl
+$(DPD_DIR)/1_synth.v: $(call content,$(DPD_RTL) flow/dpd/synth.tcl flow/common/synth.tcl) | $(DPD_VIEWS_TILE_SS)
 	@mkdir -p $(DPD_DIR)/logs
 	SYNTH_TOP=dpd_top SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(DPD_DIR)/reports SYNTH_CLOCK_PS=1000 \
 	SYNTH_FILES="$(DPD_RTL)" \
@@ -42,24 +63,50 @@ $(DPD_DIR)/1_synth.v: $(DPD_RTL) $(DPD_TILE_LIBS) flow/dpd/synth.tcl flow/common
 	yosys -q -l $(DPD_DIR)/logs/1_synth.log -c flow/dpd/synth.tcl
 
 # outline, macros, rows, taps and pins
-$(DPD_DIR)/2_floorplan.odb: $(DPD_DIR)/1_synth.v $(DPD_TILE_LEF) $(DPD_TILE_LIBS) flow/dpd/floorplan.tcl flow/common/scan_swap.tcl $(DPD_SCRIPTS)
+$(DPD_DIR)/2_floorplan.odb: $(call content,$(DPD_DIR)/1_synth.v $(DPD_TILE_LEF)) \
+    $(call content,flow/dpd/floorplan.tcl flow/common/scan_swap.tcl) $(DPD_SCRIPTS) | $(DPD_TILE_LIBS)
 	$(DPD_OPENROAD) flow/dpd/floorplan.tcl 2>&1 | tee $(DPD_DIR)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # power grid and bump sources
-$(DPD_DIR)/3_pdn.odb: $(DPD_DIR)/2_floorplan.odb flow/dpd/pdn.tcl flow/dpd/pins.tcl flow/dpd/bumps.tcl $(DPD_SCRIPTS)
+$(DPD_DIR)/3_pdn.odb: $(DPD_DIR)/2_floorplan.odb \
+    $(call content,flow/dpd/pdn.tcl flow/dpd/pins.tcl flow/dpd/bumps.tcl) $(DPD_SCRIPTS)
 	$(DPD_OPENROAD) flow/dpd/pdn.tcl 2>&1 | tee $(DPD_DIR)/logs/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
 # scan, placement, repair and timing at the slow corner
-$(DPD_DIR)/4_place.odb: $(DPD_DIR)/3_pdn.odb flow/dpd/place.tcl flow/dpd/scan_stitch.tcl $(DPD_SDC) $(DPD_SCRIPTS)
+$(DPD_DIR)/4_place.odb: $(DPD_DIR)/3_pdn.odb $(call content,flow/dpd/place.tcl flow/dpd/scan_stitch.tcl $(DPD_SDC)) \
+    $(DPD_SCRIPTS)
 	$(DPD_OPENROAD) flow/dpd/place.tcl 2>&1 | tee $(DPD_DIR)/logs/4_place.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) dpd-report DPD_REPORT_STAGE=4_place
+
+# clock tree and repair, with both corners loaded
+$(DPD_DIR)/4_cts.odb: $(DPD_DIR)/4_place.odb $(call content,flow/dpd/cts.tcl flow/common/clock_report.tcl) \
+    $(DPD_TILE_LIB_STAMPS) $(DPD_SCRIPTS)
+	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/cts.tcl 2>&1 | tee $(DPD_DIR)/logs/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+# global routing and repair
+$(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl) $(DPD_SCRIPTS)
+	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+# detailed routing
+$(DPD_DIR)/5_route.odb: $(DPD_DIR)/5_1_grt.odb $(call content,flow/dpd/detail_route.tcl) $(DPD_SCRIPTS)
+	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/detail_route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# fill, final database, DEF and netlist
+$(DPD_DIR)/6_final.odb: $(DPD_DIR)/5_route.odb $(call content,flow/dpd/final.tcl)
+	$(DPD_OPENROAD) flow/dpd/final.tcl 2>&1 | tee $(DPD_DIR)/logs/6_final.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) dpd-report DPD_REPORT_STAGE=6_final
+
+# GDS with the tiles' layout
+$(DPD_DIR)/6_final.gds: $(DPD_DIR)/6_final.odb $(DPD_TILE_VIEWS)/6_final.gds $(call content,flow/common/gds.sh)
+	flow/common/gds.sh dpd_top $(DPD_DIR)/6_final.def $@ \
+	  "$(foreach m,$(DPD_SRAMS),$(DPD_PLATFORM)/lef/$(m).lef) $(abspath $(DPD_TILE_LEF))" "$(DPD_TILE_VIEWS)/6_final.gds"
 
 # timing in both modes and a picture of a placed stage
 DPD_REPORT_STAGE ?= 4_place
 .PHONY: dpd-report
 dpd-report:
 	for mode in func shift; do \
-	  DPD_REPORT_STAGE=$(DPD_REPORT_STAGE) DPD_REPORT_MODE=$$mode $(DPD_OPENROAD) flow/dpd/report.tcl \
+	  CORNERS="SS FF" DPD_REPORT_STAGE=$(DPD_REPORT_STAGE) DPD_REPORT_MODE=$$mode $(DPD_OPENROAD) flow/dpd/report.tcl \
 	    > $(DPD_DIR)/logs/$(DPD_REPORT_STAGE)_report_$$mode.log 2>&1 || exit 1; \
 	  cat $(DPD_DIR)/reports/$(DPD_REPORT_STAGE)_$${mode}_summary.txt; \
 	done

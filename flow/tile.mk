@@ -76,12 +76,8 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(call content,flow/tile/rout
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(call content,flow/tile/detail_route.tcl) $(TILE_COMMON)
 	CORNERS="SS FF" $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/5_2_route.log flow/tile/detail_route.tcl
 
-# hold repair on the routed tile, with extracted wires
-$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_route.odb $(call content,flow/tile/eco.tcl flow/common/eco_hold.tcl) $(TILE_COMMON)
-	CORNERS="SS FF" $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/5_3_eco.log flow/tile/eco.tcl
-
 # fill, final database, DEF and netlist
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_eco.odb $(call content,flow/tile/final.tcl)
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(call content,flow/tile/final.tcl)
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/6_final.log flow/tile/final.tcl
 
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(call content,flow/common/gds.sh)

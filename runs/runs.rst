@@ -2,8 +2,10 @@ Runs
 ====
 
 One row a run that decided something. Slack is at SS with the SDC's
-uncertainty and 5% derates, ideal clocks and placement parasitics. Overflow
-and DRC count wait for global and detailed routing, which no run has reached.
+uncertainty and 5% derates; up to placement with ideal clocks and placement
+parasitics, after the clock tree with propagated clocks, and after detailed
+routing with extracted parasitics (the project's report) or sign-off's own
+extraction where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +60,43 @@ and DRC count wait for global and detailed routing, which no run has reached.
      - not run
      - 6,954
      - dpd-place.rst
+   * - tile clock tree
+     - tile
+     - clock tree
+     - +10.8
+     - 0
+     - +14.8 (both corners)
+     - not run
+     - not run
+     -
+     - tile-route.rst
+   * - tile global route
+     - tile
+     - global route
+     - -1.5
+     - -1.5
+     - +14.4 (both corners)
+     - 0
+     - not run
+     -
+     - tile-route.rst
+   * - tile detailed route
+     - tile
+     - GDS
+     - +112.0 (sign-off +28.7)
+     - 0
+     - -8.2 / -11.5 (sign-off +6.5)
+     - 0
+     - 0
+     - 6,219
+     - tile-route.rst
+   * - tile hold ECO
+     - tile
+     - stopped in detailed route
+     -
+     -
+     -
+     -
+     - 942,758 after pass 1
+     -
+     - tile-route.rst

@@ -1,4 +1,4 @@
-include = "signoff/dpd.limits.toml"
+include = ["signoff/dpd.limits.toml", "signoff/dpd.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -20,6 +20,13 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and the chain are inserted by the flow after synthesis"
 
+# The tile treats the error column like column k + 1; the upper bit of the
+# column code only feeds the assertion on legal codes, so synthesis drops it.
+[[allow]]
+what = "unread_input"
+names = ["op_column[1]"]
+reason = "the error column is processed like column k + 1 inside the tile; the bit is read only by the assertion on legal column codes"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]

@@ -6,14 +6,22 @@ set stage $::env(DPD_REPORT_STAGE)
 set mode $::env(DPD_REPORT_MODE)
 read_db $out/$stage.odb
 source flow/common/platform.tcl
+set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc constraints/dpd_$mode.sdc
 set block [ord::get_db_block]
 set reports $out/reports
 set prefix $reports/${stage}_$mode
 
-# estimate wires from the placement
+# extract the routed top, or estimate the wires of earlier stages
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # report setup at the slow corner and hold at both
 puts "report: $stage, mode $mode"
@@ -23,6 +31,7 @@ report_checks -corner SS -path_delay min -group_path_count 20 -endpoint_path_cou
   -fields {slew cap fanout} -digits 1 > ${prefix}_hold_SS.txt
 report_checks -corner FF -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > ${prefix}_hold_FF.txt
+report_clock_skew > ${prefix}_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
 
 # summarize slack, area and utilization
@@ -39,6 +48,9 @@ set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {

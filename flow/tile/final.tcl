@@ -1,7 +1,7 @@
 # Tile fill and final database
 
 set build $::env(TILE_BUILD)
-read_db $build/5_3_eco.odb
+read_db $build/5_route.odb
 
 # fill the rows
 # Only fillers, which draw nothing but the rails: decap cells placed after

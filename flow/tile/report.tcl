@@ -43,6 +43,9 @@ foreach inst [$block getInsts] {
     dict incr counts taps
     continue
   }
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   dict incr counts cells
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   foreach {kind pattern} {flops {^(SDF|DFF)} buffers {^BUF} inverters {^INV} ties {^TIE} clock_gates {^ICG}} {

@@ -1,0 +1,259 @@
+# Top-level clock tree and repair after it
+#
+# The builder makes one tree from clk at the notch corner to the top's flops
+# and the eight tiles. It takes each tile's insertion delay from the max and
+# min clock-tree-path arcs of its Liberty view, so that the tiles' pins are
+# clocked early by their own insertion and their registers line up with the
+# top's. Each tile is a cluster of its own, so that its last buffer stands
+# beside its clock pin: with the tiles clustered by four, their pins spread
+# over 180 ps. The SRAMs have no insertion delay; on the builder's macro tree
+# they would be clocked far ahead of the registers that talk to them, so they
+# are taken off the clock for the build and then tapped from the tree by
+# arrival: each gets a buffer of its own, fed from the tree net whose arrival,
+# plus the buffer and its wire, comes closest to the registers' mean.
+
+source flow/dpd/settings.tcl
+set out $::env(DPD_DIR)
+
+# start from placement, or resume from the built tree
+set resume [expr {[info exists ::env(DPD_CTS_RESUME)] && $::env(DPD_CTS_RESUME)}]
+read_db $out/[expr {$resume ? "4_1_tree_raw" : "4_place"}].odb
+source flow/common/platform.tcl
+source flow/common/clock_report.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_sdc constraints/dpd_func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# take the macros off the clock
+# A run that resumes from the built tree finds their clock pins unconnected.
+set clock_net [$block findNet clk]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getName] ni {clk wclk rclk}} continue
+    if {!$resume} {
+      $term disconnect
+    }
+    dict lappend macro_pins [$inst getName] $term
+  }
+}
+puts "cts: took the clock pins of [dict size $macro_pins] SRAMs off the clock net"
+
+# build the tree
+# Dummy loads are left out: with two corners loaded the builder finds no
+# physical master for the inverter it picks as one (CTS-0118).
+if {!$resume} {
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -macro_clustering_size 1 -macro_clustering_max_diameter 10 \
+    -repair_clock_nets -dont_use_dummy_load
+  detailed_placement
+  write_db $out/4_1_tree_raw.odb
+}
+
+# time against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/dpd_func.sdc
+estimate_parasitics -placement
+
+# read the tile's insertion delay from its slow view
+set view [open $::env(MACRO_LIBS_SS)]
+set text [read $view]
+close $view
+set insertion {}
+foreach kind {min max} {
+  set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+  if {$at < 0 || ![regexp {values\("([0-9.]+)"\)} [string range $text $at end] -> value]} {
+    error "cts: no ${kind}_clock_tree_path arc in $::env(MACRO_LIBS_SS)"
+  }
+  lappend insertion $value
+}
+set tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+lassign [::clock_arrival::measure clk] name pins means
+set register_mean [sta::time_sta_ui [dict get $means SS]]
+puts [format "cts: register mean %.1f ps, tile insertion %.1f ps at SS" $register_mean $tile_insertion]
+
+# arrival at a pin at the slow corner, in ps
+proc slow_arrival {pin_name} {
+  # bring the arrivals up to date after edits
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk SS]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals clk SS]]
+}
+
+# collect the tree's nets, each with its driver's arrival and place
+proc tree_taps {} {
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet* [$net getName]]} continue
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      set arrival [slow_arrival [$term getName]]
+      if {$arrival eq ""} continue
+      lassign [$term getAvgXY] found x y
+      lappend taps [list $net $arrival $x $y]
+    }
+  }
+  return $taps
+}
+
+# pick the tap for a pin: the tap's arrival plus the new buffer's delay and
+# its wire, closest to the target, with a small cost for distance
+proc best_tap {taps target x y delay} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 0
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
+    set estimate [expr {$arrival + $delay + 0.45 * $distance}]
+    set cost [expr {abs($estimate - $target) + 0.2 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [list $net $arrival $distance]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# take the tiles off the tree too, so that all macros are tapped alike
+# The builder's macro-tree buffers stay as taps near the tiles.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dpd_tile"} continue
+  set term [$inst findITerm clk]
+  $term disconnect
+  dict lappend macro_pins [$inst getName] $term
+}
+
+# tap each macro with a buffer of its own beside its clock pin
+set taps [tree_taps]
+set master [$db findMaster BUFx8_ASAP7_75t_L]
+set targets {}
+set buffers {}
+set chosen {}
+dict for {inst_name terms} $macro_pins {
+  set inst [$block findInst $inst_name]
+  set is_tile [string equal [[$inst getMaster] getName] dpd_tile]
+  set target [expr {$is_tile ? $register_mean - $tile_insertion : $register_mean}]
+  lassign [[lindex $terms 0] getAvgXY] found x y
+  set index [dict size $buffers]
+  set buffer [odb::dbInst_create $block $master clk_macro_buf_$index]
+  set net [odb::dbNet_create $block clk_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach term $terms {
+    $term connect $net
+  }
+  set tap [best_tap $taps $target $x $y 35.0]
+  [$buffer findITerm A] connect [lindex $tap 0]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set targets $inst_name $target
+  dict set buffers $inst_name $buffer
+  dict set chosen $inst_name $tap
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# move the taps of macros that missed their target
+# Each pass measures the delay from the tap to the pin and picks again with
+# that delay in place of the estimate. A move that made a pin worse is
+# undone at the end.
+set best {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set taps [tree_taps]
+  set moved 0
+  dict for {inst_name buffer} $buffers {
+    set term [lindex [dict get $macro_pins $inst_name] 0]
+    set arrival [slow_arrival [$term getName]]
+    set target [dict get $targets $inst_name]
+    set error [expr {$arrival - $target}]
+    if {![dict exists $best $inst_name] || abs($error) < abs([lindex [dict get $best $inst_name] 0])} {
+      dict set best $inst_name [list $error [dict get $chosen $inst_name]]
+    }
+    puts [format "cts: pass %d, %s/%s at %.1f ps, target %.1f, error %+.1f" $pass $inst_name \
+      [[$term getMTerm] getName] $arrival $target $error]
+    if {abs($error) <= 10.0 || $pass == 4} continue
+    lassign [dict get $chosen $inst_name] tap_net tap_arrival tap_distance
+    set delay [expr {$arrival - $tap_arrival - 0.45 * $tap_distance}]
+    lassign [$buffer getLocation] x y
+    set tap [best_tap $taps $target $x $y $delay]
+    if {[lindex $tap 0] eq $tap_net} continue
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $tap 0]
+    dict set chosen $inst_name $tap
+    incr moved
+  }
+  puts "cts: pass $pass moved $moved taps"
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+dict for {inst_name buffer} $buffers {
+  set tap [lindex [dict get $best $inst_name] 1]
+  if {[lindex $tap 0] eq [lindex [dict get $chosen $inst_name] 0]} continue
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $tap 0]
+  puts "cts: $inst_name back on [[lindex $tap 0] getName]"
+}
+
+# remove tree buffers left without loads
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+puts "cts: removed $removed tree buffers without loads"
+
+# buffer long clock wires, with parasitics brought up to date first
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# report each macro against its target
+dict for {inst_name buffer} $buffers {
+  set term [lindex [dict get $macro_pins $inst_name] 0]
+  set arrival [slow_arrival [$term getName]]
+  puts [format "cts: final %s/%s at %.1f ps, error %+.1f" $inst_name [[$term getMTerm] getName] $arrival \
+    [expr {$arrival - [dict get $targets $inst_name]}]]
+}
+clock_latency_summary clk $out/reports/4_cts_latency_before_repair.txt
+write_db $out/4_1_tree.odb
+
+# repair setup first, then hold with margin
+# The scan enable is constant in both modes, so repair would skip its net.
+# It is freed for the repair and held low again for the reports.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+clock_latency_summary clk $out/reports/4_cts_latency.txt
+write_db $out/4_cts.odb
+puts "cts: wrote $out/4_cts.odb"

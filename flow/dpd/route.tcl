@@ -1,0 +1,49 @@
+# Top-level global routing and repair
+
+source flow/dpd/settings.tcl
+set out $::env(DPD_DIR)
+read_db $out/4_cts.odb
+source flow/common/platform.tcl
+set ::clock_tree_built 1
+read_sdc constraints/dpd_func.sdc
+
+# route signals on M2 to M7 and the clock on M4 to M7
+# M8 and M9 carry the supply mesh and the bumps' straps.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The tiles block M1 to M5 over most of the die, so nets that cross them
+# have only M6 and M7, which hold no pins: those two keep more of their
+# tracks than the pin layers below.
+set_global_routing_layer_adjustment M2-M5 0.5
+set_global_routing_layer_adjustment M6-M7 0.2
+set_wire_rc -clock -layer M5
+
+# route globally
+pin_access
+# Stop the congestion passes early and leave what overflow remains to
+# detailed routing; the report shows where it lies.
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global-route parasitics
+# The scan enable is constant in both modes, so repair would skip its net.
+# It is freed for the repair and held low again for the reports.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_guides $out/route.guide
+write_db $out/5_1_grt.odb
+puts "route: wrote $out/5_1_grt.odb"

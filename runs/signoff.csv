@@ -1,0 +1,16 @@
+name,figure,value
+tile,bench_capture_cycles,11773
+tile,bench_cordic_iterations,16
+tile,bench_cycles,37117
+tile,cell_area_um2,6219.16
+tile,core_area_um2,9993.72
+tile,die_area_um2,10450.9
+tile,excepted_endpoints,0
+tile,exceptions,1
+tile,hold_slack_ns,0.006516
+tile,period_ns,1
+tile,power_mw,22.25
+tile,setup_slack_ns,0.028659
+tile,synth_cells,40124
+tile,timed_endpoints,31732
+tile,wire_length_um,196057
