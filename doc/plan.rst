@@ -524,6 +524,24 @@ wrapper ``dpd_clock_gate``, with the test enable on ``scan_en``. A tile's
 pipelines are gated off between captures. Both SRAM macros have typical-only
 Liberty views, so their timing is an estimate and carries a 10% derate.
 
+Clock trees. In the tile, ``clk`` feeds the pipeline's clock gate and 44
+free registers; the gate feeds the other 6,245. The tree is built from LVT
+buffers on M5 (BUFx4 to BUFx12), and the builder balances the gated branch
+against the free one, the gate itself being clocked early enough for its
+enable (about 200 ps before its registers). The tile's views carry its
+insertion delay as clock-tree-path arcs (184 to 225 ps at SS, 108 to 135 ps
+at FF in the routed tile).
+
+At the top, ``clk`` enters at the notch's inner corner. The builder makes the
+register tree to the top's 7,262 flops with the eight tiles as macro sinks,
+so that on average a tile's pin is clocked its own insertion delay ahead of
+the top's registers. Each tile and each SRAM is then taken off the tree and
+given a clock buffer of its own beside its clock pin, fed from the tree net
+whose arrival comes closest to the pin's target: the registers' mean less the
+tile's insertion for a tile, the registers' mean for an SRAM
+(``flow/dpd/cts.tcl``). A tile's registers then line up with the top's, and
+an SRAM is clocked with the registers that talk to it.
+
 Scan is full. Flops become SDFH scan flops by the project's script, and chains
 are stitched by location inside each tile and at the top. Every chain enters
 and leaves on the south edge.

@@ -100,3 +100,33 @@ extraction where the row says so.
      - 942,758 after pass 1
      -
      - tile-route.rst
+   * - top on the routed tile's views
+     - dpd
+     - placement
+     - -56.2
+     - -739.9
+     - +17.4 / -75.0
+     - not run
+     - not run
+     - 6,962
+     - dpd-route.rst
+   * - top clock tree, taps by arrival
+     - dpd
+     - clock tree
+     - -96.2
+     - -5,321.7
+     - +33.2 / -7.1
+     - not run
+     - not run
+     - 7,377
+     - dpd-route.rst
+   * - top global route, pin layers 0.5
+     - dpd
+     - global route, stopped
+     -
+     -
+     -
+     - 56,288 after pass 1
+     - not run
+     -
+     - dpd-route.rst

@@ -11,62 +11,82 @@ in the top level `dpd` (`dpd_top`), with two capture buffers and eight factor
 banks, on an L-shaped outline whose northeast quarter is left to the transmit
 datapath.
 
-![Placed top level, cell density](runs/dpd_place.png)
+![Routed tile](runs/tile_route.png)
 
-The picture is the placed top level (run record `runs/dpd-place.rst`), with
-the eight tiles, the bank row between the two tile rows and the notch empty.
+The picture is the routed tile (run record `runs/tile-route.rst`). The top
+level's placement is `runs/dpd_place.png` and its routing congestion after
+one global-routing pass `runs/dpd_congestion.png` (`runs/dpd-route.rst`).
 
 ## Targets
 
-Figures are from commit `367a0a9` and the runs named in `runs/`. The
-design is not signed off: it has been taken through placement at both levels,
-and no clock tree, routing or full `signoff` run exists yet.
+Figures are from commit `1067e8d` and the runs named in `runs/`. The
+design is not signed off. The tile is routed and has been through a full
+`signoff` run; the top level is placed with its clock tree and stops at
+global routing, with overflow in the bank row.
 
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
 | capture of both bands, N = 16 | at most 12,000 cycles | 11,773 | bench run `workload` |
 | factor loop, read to write | at most 40 cycles at N = 16 | 24 (N + 8) | pipeline, bank assertion |
-| setup, tile, after placement | no worse than -50 ps (trial) | +23.6 ps | `runs/tile-place.rst` |
-| setup, top, after placement | no worse than -50 ps (trial) | -49.5 ps, top's own paths only | `runs/dpd-place.rst` |
-| hold at FF, after placement | not negative (after the tree) | tile -5.1 ps, top -5.1 ps | same |
-| SLVT share of cells | at most 35% | 0% (tile) | placed tile |
-| tile utilization | outline from 60% | 60.1% | placed tile |
-| plain channels between tiles | at most 12 um | 12 um | top floorplan |
-| bit-slice registers on their sites | all, in the routed tile | 3,322 of 3,322, placed tile | `tile-check-slices` |
-| tile size | 24,000 cells planned; at most 72,000 (1.5 times the locked 48,000) | 38,432 logic cells | `runs/first-synthesis.rst` |
-| top's own logic | 18,000 planned; at most 54,000 (1.5 times the locked 36,000) | 41,586 logic cells | same |
-| static IR drop | 1% tile, 2% top | not run | |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass | `signoff run --only` |
+| setup, tile, routed | not negative | +28.7 ps (sign-off, worst of modes and corners) | `signoff run signoff/tile.toml` |
+| hold, tile, routed | not negative | +6.5 ps (sign-off) | same |
+| setup, top, after the clock tree | not negative | -96.2 ps, estimated parasitics | `runs/dpd-route.rst` |
+| hold, top, after the clock tree | not negative | +33.2 ps SS, -7.1 ps FF, estimated | same |
+| SLVT share of cells | at most 35% | 0% (no SLVT cell is used at either level) | tile sign-off, placed top |
+| tile utilization | outline from 60% | 60.1% placed, 62.2% routed | `runs/tile-route.rst` |
+| plain channels between tiles | at most 12 um | 12 um | `make dpd-check` |
+| bit-slice registers on their sites | all, in the routed tile | 3,322 of 3,322, 0 off site | `make tile-check-slices` on the routed tile |
+| tile size | at most 72,000 cells (1.5 times the locked 48,000) | 40,124 synthesized | tile sign-off, size |
+| top's own logic | at most 54,000 (1.5 times the locked 36,000) | 41,586 logic cells | `runs/first-synthesis.rst` |
+| static IR drop | 1% tile, 2% top | tile passes; top not run | tile sign-off, ir |
+| tile power | | 22.25 mW at SS, workload run | tile sign-off, power |
+| sign-off | SIGNOFF PASS at both levels | tile: 25 checks pass, gatesim open; top not run | `signoff/pending` |
 
 ## What is closed and what is open
 
-CI (`make ci`) passed on a fresh clone of commit 76dbea8 in 26 minutes:
-the model checks, lock, design, bench, coverage and mutants at both levels,
-the tile's flow through global placement with its checks, early sign-off of
-the placed tile and of the top's netlist, and the tile's floorplan and scan
-check. The top's floorplan check (`make dpd-check`) runs on the placed top
-outside CI, because the top's placement takes about 45 minutes.
+The RTL is frozen at commit b6fd616, and the outline derived from the
+placed tile at 60% is in `doc/plan.rst` (tile 75.6 x 138.24 um, die
+519.6 x 336.48 um, notch 259.8 x 168.24 um, 131,126 um2 of L).
 
-Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
-the review table (`doc/design_review.rst`), the bit-exact reference model and
-its schedule, the full RTL at full size, the self-checking testbench (eleven
-runs, all passing on the RTL), coverage and mutants at both levels, the
-constraints of both levels in both modes, and the flow through placement at
-both levels on the L floorplan.
+CI (`make ci`) runs the model checks, lock, design, bench, coverage and
+mutants at both levels, the tile's flow through global placement with its
+checks, early sign-off of the placed tile and of the top's netlist, and the
+tile's floorplan and scan check; it passed on the landing of commit 7d0b801
+in 25 minutes.
+
+Closed: the specification, interface and review table; the bit-exact model
+and schedule; the full RTL at full size; the testbench (eleven runs, all
+passing on the RTL); coverage at both levels (lines and branches above 99%,
+in CI); mutants at both levels; the constraints of both levels in both
+modes; the tile from RTL to GDS (clock tree, routing with no violations,
+fill, GDS, views written one corner a session from the extracted routed
+tile); the tile's scan shift on its final netlist (6,289 stages, PASS); the
+four-state reset simulation (PASS); the top's scan chains on its placed
+netlist (eight chains, PASS); the top through placement and clock tree on
+the routed tile's views. `make` follows file content through stamps, so a
+fresh checkout over a kept build folder rebuilds nothing that is unchanged
+(seen on a fresh clone of 1067e8d for the tile's stages).
 
 Open:
-- Clock trees, routing, GDS, the hand-off views and the full `signoff` run at
-  both levels. `make signoff` is not written yet.
-- The outline is the first one sized from the placed tile (75.6 x 138.24 um,
-  die 519.6 x 336.48 um); RTL freeze and its outline are not declared.
+- The tile's sign-off is not a pass: gatesim fails in every run on a
+  top-level RTL assertion that is judged before the registered reset acts
+  (`signoff/pending`). The fix, taking out the assertion, changes the top's
+  netlist and waits for the next top synthesis.
+- The top level stops at global routing: 56,288 units of horizontal overflow
+  in the bank row after the first pass, not cleared by 30 extra passes. No
+  top routing, GDS, sign-off, IR-drop or flat-timing figure exists, and
+  `make signoff` has not run to its end.
+- After the top's clock tree, the stream registers are clocked 107 ps before
+  the mean that their port budgets count from (setup -96.2 ps on
+  `m_axis_tready`).
+- A hold ECO on the routed tile stopped in detailed routing; the tile's own
+  report reads hold 8 to 12 ps short at its bank address outputs, where
+  sign-off, with its own extraction, reads +6.5 ps.
 - Mutant survivors are listed in `runs/mutants.rst`, with the tests that
   answer them or the reason none can.
-- The scan shift simulation, the four-state reset simulation, flat timing
-  across the hierarchy and the IR-drop check are not written yet.
-- The tile's Liberty views come from the placed tile without a clock tree, so
-  the top's timing does not yet judge paths into or out of a tile.
-- The capture time has 227 cycles (1.9%) of margin, after back-substitution
-  was made serial to fit the top's cell limit.
+- The four-state reset check simulates Yosys's elaboration of the RTL,
+  because Icarus does not read the RTL's struct patterns.
+- The capture time has 227 cycles (1.9%) of margin.
 
 ## Using it
 
@@ -81,8 +101,11 @@ the installed `signoff` command, which the project does not contain.
 | `make model-check` | the reference model's checks and the schedule check |
 | `make cases` | regenerates the testbench programs from the model |
 | `make schedule` | regenerates `rtl/dpd_schedule_pkg.sv` from the model |
-| `make tile-place`, `make tile-abstract` | tile synthesis to placement, then its views |
-| `make dpd-place` | top synthesis to placement, on the tile's views |
+| `make tile-place`, `make tile-final`, `make tile-abstract` | tile synthesis to placement, to GDS, then its views |
+| `make dpd-place`, `make dpd-cts`, `make dpd-route`, `make dpd-final` | top synthesis to placement, clock tree, routing and GDS, on the tile's views |
+| `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks (`flow/signoff.sh`) |
+| `make scan-shift-tile`, `make scan-shift-dpd`, `make reset-x` | scan shift through every chain, four-state reset run |
+| `make flat-timing`, `make vt-share` | flat timing across the hierarchy, SLVT share |
 | `signoff run signoff/dpd.toml --only bench --out build/signoff/bench` | the testbench under sign-off |
 
 Build outputs go to `build/`. Make `build` a link to a folder outside the
