@@ -1,8 +1,8 @@
 Top level: placement on the routed tile's views, clock tree, routing
 ===================================================================
 
-Run: ``make dpd-place dpd-cts dpd-route dpd-final`` on the views of the routed
-tile (``runs/tile-route.rst``), flow of commit 1067e8d, 8 threads. Slack at
+Run: ``make dpd-place dpd-cts dpd-route`` on the views of the routed
+tile (``runs/tile-route.rst``), flow of commits 1067e8d and c23e9ba, 8 threads. Slack at
 SS unless named.
 
 Placement
@@ -69,7 +69,8 @@ Global routing: stopped, not converging
 15 congestion passes allowed. The router ran two rounds of 15 extra passes,
 disabling non-default rules on clock nets between them (``GRT-0273``), in
 about 40 minutes, and was stopped in the third. One pass alone
-(``flow/dpd/congestion.tcl``, the same settings) gives::
+(``DPD_PIN_ADJUSTMENT=0.5 DPD_UPPER_ADJUSTMENT=0.2``, ``flow/dpd/congestion.tcl``)
+gives::
 
   Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
   M2        763711   214322  28.06%   18 / 1 / 21830
@@ -93,13 +94,27 @@ barely used: every east-west bus between the hub and the western tiles and
 banks runs along the 30 um bank row, which is the only corridor below M6
 (the tiles' abstracts block M1 to M5), and over the south row's tops on M6.
 
-Picture: ``runs/dpd_congestion.png`` (``flow/dpd/congestion.tcl``, reduced
-with ImageMagick). The tiles show as full because their abstracts block
+Picture: ``runs/dpd_congestion.png`` (``flow/dpd/congestion.tcl`` at 0.5 and
+0.2, reduced with ImageMagick ``convert -resize 60% -colors 64``). The tiles show as full because their abstracts block
 M1 to M5.
 
 Next, by cause: widen the bank row, or give the channels between tiles
 east-west room (they are plain 12 um channels by the specification), and
 move the hub's wide buses off it: the banks' read data could go to
 back-substitution over M6 and M7 on the tiles' own columns rather than
-along the row; a second attempt derates the pin layers by 0.3 to see
-whether the overflow is the derating's or the row's.
+along the row.
+
+Second attempt: pin layers derated by 0.3, M6 and M7 by 0.1
+-----------------------------------------------------------
+
+To tell the derating's share from the row's, ``flow/dpd/route.tcl`` was run
+with M2 to M5 at 0.3 and M6 and M7 at 0.1. It too ran 15 extra passes
+without clearing the overflow and started a second round; it was stopped
+after 20 minutes. One pass at those settings (``DPD_PIN_ADJUSTMENT=0.3
+DPD_UPPER_ADJUSTMENT=0.1``, ``flow/dpd/congestion.tcl``)::
+
+  M2   9790    M3   3    M4   13688    M5   0    M6   4816    M7   1
+
+28,298 in all, half the first figure, still horizontal and still in the
+bank row. The derating is not the cause: the row is. No detailed routing,
+GDS or sign-off of the top exists.

@@ -130,3 +130,13 @@ extraction where the row says so.
      - not run
      -
      - dpd-route.rst
+   * - top global route, pin layers 0.3
+     - dpd
+     - global route, stopped
+     -
+     -
+     -
+     - 28,298 after pass 1
+     - not run
+     -
+     - dpd-route.rst

@@ -41,7 +41,9 @@ third; 33.5 minutes on 8 threads, 14 GB at peak. Fill then stopped once::
 
 The rows of RVT cells need RVT fillers; ``flow/tile/final.tcl`` now fills
 with both flavours' fillers (134,147 placed). The GDS merge
-(``flow/common/gds.sh``) matched every LEF cell with a layout.
+(``flow/common/gds.sh``) matched every LEF cell with a layout. Picture: ``runs/tile_route.png`` (``make
+tile-reports``, ``flow/tile/image.tcl``), reduced with ImageMagick
+``convert -resize 50% -colors 32``.
 
 Result, extracted (``make tile-reports``)
 -----------------------------------------

@@ -12,10 +12,7 @@ read_sdc constraints/dpd_func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # The tiles block M1 to M5 over most of the die, so nets that cross them
 # have only M6 and M7, which hold no pins: those two keep more of their
-# tracks than the pin layers below. With 0.5 on M2 to M5 the first pass
-# overflowed by 56,288 on the horizontal layers in the bank row, while the
-# vertical layers stood at 17 to 20% use, and 2 x 15 extra passes did not
-# clear it; the pin layers are therefore derated by 0.3.
+# tracks than the pin layers below.
 set_global_routing_layer_adjustment M2-M5 0.3
 set_global_routing_layer_adjustment M6-M7 0.1
 set_wire_rc -clock -layer M5
