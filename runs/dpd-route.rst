@@ -118,3 +118,21 @@ DPD_UPPER_ADJUSTMENT=0.1``, ``flow/dpd/congestion.tcl``)::
 28,298 in all, half the first figure, still horizontal and still in the
 bank row. The derating is not the cause: the row is. No detailed routing,
 GDS or sign-off of the top exists.
+
+Trial: a 45 um bank row
+-----------------------
+
+To check the cause, the top was floored, gridded and placed again with the
+bank row 45 um tall in place of 30 (``DPD_BANK_ROW_HEIGHT=45``; die
+519.6 x 366.48 um, notch from y = 183.24 um, 1.42:1), on the same synthesized
+netlist and tile views, in a build folder of its own, and given one
+global-routing pass on the placed database
+(``DPD_CONGESTION_STAGE=4_place``, pin layers 0.3, M6 and M7 0.1)::
+
+  M2   2312    M3   3    M4   2866    M5   1    M6   834    M7   2
+
+6,018 in all, against 28,298 with the 30 um row at the same derating (that
+figure is after the clock tree, whose buffers add some). The row's height
+is the lever. The outline stays the frozen one (30 um row) in the flow
+until a run takes the top through routing on the taller row; the L's area
+would grow from 131,126 to 142,816 um2, and the box from 1.54:1 to 1.42:1.

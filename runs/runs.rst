@@ -140,3 +140,13 @@ extraction where the row says so.
      - not run
      -
      - dpd-route.rst
+   * - trial, 45 um bank row
+     - dpd
+     - global route, one pass on the placed top
+     -
+     -
+     -
+     - 6,018 after pass 1
+     - not run
+     -
+     - dpd-route.rst

@@ -42,3 +42,16 @@ build folder kept (no stage rebuilt). The check lines and the verdict, as printe
   PASS  record       17 of 17 items passed, 0 s
   figures: bench_capture_cycles=11773 bench_cordic_iterations=16 bench_cycles=37117 synth_cells=40124 die_area_um2=10451 core_area_um2=9993.7 cell_area_um2=6219.2 wire_length_um=1.9606e+05 power_mw=22.25 period_ns=1 setup_slack_ns=0.028659 hold_slack_ns=0.006516 timed_endpoints=31732 exceptions=1 excepted_endpoints=0
   SIGNOFF OPEN tile (not signed off): 26 passed; open: gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Slack by mode and corner, from the run's report (ps):
+
+====== ====== ========= =======
+mode   corner setup     hold
+====== ====== ========= =======
+func   SS     +28.7     +6.5
+func   TT     +197.8    +10.5
+func   FF     +276.6    +10.3
+shift  SS     +9,028.7  +6.5
+shift  TT     +9,211.0  +10.5
+shift  FF     +9,312.8  +10.3
+====== ====== ========= =======

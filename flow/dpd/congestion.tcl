@@ -2,7 +2,7 @@
 
 source flow/dpd/settings.tcl
 set out $::env(DPD_DIR)
-read_db $out/4_cts.odb
+read_db $out/[expr {[info exists ::env(DPD_CONGESTION_STAGE)] ? $::env(DPD_CONGESTION_STAGE) : "4_cts"}].odb
 source flow/common/platform.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # derate as the routing step does, or as the environment asks

@@ -5,7 +5,8 @@
 # south row plus an edge margin, and twice the tile and bank row in height.
 set tile_channel 12.0
 set edge_margin 3.0
-set bank_row_height 30.0
+# A trial may set the bank row's height through DPD_BANK_ROW_HEIGHT.
+set bank_row_height [expr {[info exists ::env(DPD_BANK_ROW_HEIGHT)] ? $::env(DPD_BANK_ROW_HEIGHT) : 30.0}]
 
 # keep-outs around macros, in um
 # Tiles keep 1 um of the channel on each side, so 10 um of rows remain in

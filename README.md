@@ -52,7 +52,9 @@ CI (`make ci`) runs the model checks, lock, design, bench, coverage and
 mutants at both levels, the tile's flow through global placement with its
 checks, early sign-off of the placed tile and of the top's netlist, and the
 tile's floorplan and scan check; it passed on the landing of commit 7d0b801
-in 25 minutes.
+in 25 minutes, and on a fresh clone of commit 6a36d13 with an empty home
+folder and an empty build folder here in about 22 minutes (8 passed, 0
+failed).
 
 Closed: the specification, interface and review table; the bit-exact model
 and schedule; the full RTL at full size; the testbench (eleven runs, all
@@ -73,7 +75,10 @@ Open:
   (`signoff/pending`). The fix, taking out the assertion, changes the top's
   netlist and waits for the next top synthesis.
 - The top level stops at global routing: 56,288 units of horizontal overflow
-  in the bank row after the first pass, not cleared by 30 extra passes. No
+  in the bank row after the first pass (28,298 with the pin layers derated
+  by 0.3), not cleared by the extra passes. A trial with a 45 um bank row
+  gave 6,018 on the placed top (`runs/dpd-route.rst`); the flow keeps the
+  frozen 30 um row until a run routes the taller one. No
   top routing, GDS, sign-off, IR-drop or flat-timing figure exists, and
   `make signoff` has not run to its end.
 - After the top's clock tree, the stream registers are clocked 107 ps before
