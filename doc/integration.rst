@@ -2,8 +2,8 @@ Feldkirch-DPD integration notes
 ===============================
 
 This page is for you if you place the ``dpd`` macro in the transmit chip. The
-macro is an L: a bounding box of 519.6 x 336.48 um with its northeast quarter
-(259.8 x 168.24 um, from x = 259.8 um and y = 168.24 um) left free for the
+macro is an L: a bounding box of 519.6 x 366.48 um with its northeast quarter
+(259.8 x 183.24 um, from x = 259.8 um and y = 183.24 um) left free for the
 transmit datapath. The outline is the first one derived from the placed tile
 and is fixed at RTL freeze, which has not been declared yet.
 
@@ -20,7 +20,7 @@ Pins
      - notch, west edge (x = 259.8 um)
      - ``s_axis_tdata`` runs up the edge from the inner corner
    * - ``m_axis_``
-     - notch, south edge (y = 168.24 um)
+     - notch, south edge (y = 183.24 um)
      - near the inner corner
    * - ``clk``, ``rst_n``
      - notch, west edge
@@ -59,7 +59,7 @@ Power
 
 The supply mesh is on M8 and M9. The macro expects bumps on both rails in a
 25 um checkerboard with 16 um pads, so that the bumps of each rail are 50 um
-apart, over the whole L and not over the notch: 196 bumps a rail. Each bump
+apart, over the whole L and not over the notch: 227 bumps in all. Each bump
 feeds the M9 straps under its pad along their length, not at one point,
 because a single feed point a bump has measured near 2.7% of drop at this
 power density, against the top level's 2% share of the 3% budget. The tile's

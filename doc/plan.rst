@@ -459,11 +459,11 @@ process whose fins and gates run in one direction.
    * - tile outline
      - 75.6 x 138.24 um (core 73.44 x 136.08 um) at 60% utilization, portrait, eight identical
    * - bounding box
-     - 519.6 x 336.48 um, notch 259.8 x 168.24 um
+     - 519.6 x 366.48 um, notch 259.8 x 183.24 um
    * - south row
      - T2 to T7, west to east, 12 um channels
    * - bank row
-     - 30 um above the south row, each factor bank (8.36 x 28 um) beside its tile
+     - 45 um above the south row, each factor bank (8.36 x 28 um) beside its tile
    * - northwest
      - T0 and T1 above the bank row, mirrored (MX) to face it, and the hub east of T1
 
@@ -483,19 +483,24 @@ without taps cover 6,002.3 um2 after placement and repair:
   6,002.3 / (73.44 x 136.08) = 60.1% of the core;
 * die width: six tiles, five 12 um channels and two 3 um margins,
   6 x 75.6 + 5 x 12 + 2 x 3 = 519.6 um;
-* die height: two tiles, the 30 um bank row and a 30 um strip along the
-  north edge, 2 x (138.24 + 30) = 336.48 um (1.54:1);
-* notch: the northeast quarter, 519.6 / 2 x 336.48 / 2 = 259.8 x 168.24 um;
-* die area of the L: 519.6 x 336.48 - 259.8 x 168.24 = 174,835.0 - 43,708.8
-  = 131,126.3 um2.
+* bank row: 45 um. With 30 um the top's first global-routing pass overflowed
+  by 28,298 to 56,288 on the horizontal layers, all in the bank row, which is
+  the only corridor below M6 between the hub and the western tiles and
+  banks; with 45 um the same pass gave 6,018 and the router cleared it
+  (``runs/dpd-route.rst``);
+* die height: two tiles, the 45 um bank row and a 45 um strip along the
+  north edge, 2 x (138.24 + 45) = 366.48 um (1.42:1, about 3:2);
+* notch: the northeast quarter, 519.6 / 2 x 366.48 / 2 = 259.8 x 183.24 um;
+* die area of the L: 519.6 x 366.48 - 259.8 x 183.24 = 190,423.0 - 47,605.8
+  = 142,817.2 um2.
 
-The floorplan of the first placed tile was already sized this way, so the
-frozen outline equals it, and both levels are built to it.
+The tile's floorplan was already sized this way; the top is built to this
+outline.
 
 The width is six tiles, five 12 um channels and two 3 um margins
 (6 x 75.6 + 5 x 12 + 6 = 519.6 um). The height is two tiles and the bank row
-(2 x 138.24 + 30 = 306.5 um) with the spare 30 um as a strip along the north
-edge, so the box is 1.54:1 and the notch is the northeast quarter.
+(2 x 138.24 + 45 = 321.5 um) with the spare 45 um as a strip along the north
+edge, so the box is 1.42:1 and the notch is the northeast quarter.
 The hub holds the capture
 buffers (16.72 x 84 um) and capture unit next to the ``s_axis_`` pins on the
 notch's west edge, the scheduler, basis generator and direction network at the

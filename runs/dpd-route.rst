@@ -133,6 +133,21 @@ global-routing pass on the placed database
 
 6,018 in all, against 28,298 with the 30 um row at the same derating (that
 figure is after the clock tree, whose buffers add some). The row's height
-is the lever. The outline stays the frozen one (30 um row) in the flow
-until a run takes the top through routing on the taller row; the L's area
-would grow from 131,126 to 142,816 um2, and the box from 1.54:1 to 1.42:1.
+is the lever.
+
+45 um bank row: clock tree and global routing
+---------------------------------------------
+
+The same trial folder was taken on through ``flow/dpd/cts.tcl`` and
+``flow/dpd/route.tcl`` (12 threads, flow of commit cb88d6a with the row at
+45 um). Clock tree: tiles' pins -14.8 to +0.1 ps from target, SRAMs -28.4
+to +20.5 ps; registers' latency 470 to 601 ps at SS (mean 503), 270 to
+377 ps at FF (mean 296); setup -150.2 ps (TNS -11,208) and hold +14.7 ps on
+placement parasitics after repair.
+
+Global routing converged: no overflow on any layer after at most 10 extra
+passes (M2 19.2%, M3 15.0%, M4 18.1%, M5 9.8%, M6 11.4%, M7 0.9% used).
+On global-route parasitics before repair: setup -185.4 ps, hold -33.2 ps.
+The 45 um row is now the flow's outline (``doc/plan.rst``); the top's
+results in the main build folder are still those of the 30 um row, so the
+next run of make takes the top from its floorplan again.

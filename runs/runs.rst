@@ -150,3 +150,23 @@ extraction where the row says so.
      - not run
      -
      - dpd-route.rst
+   * - 45 um bank row, clock tree
+     - dpd
+     - clock tree
+     - -150.2
+     - -11,208
+     - +14.7 (both corners)
+     - not run
+     - not run
+     -
+     - dpd-route.rst
+   * - 45 um bank row, global route
+     - dpd
+     - global route
+     - -185.4 before repair
+     -
+     - -33.2 before repair
+     - 0
+     - not run
+     -
+     - dpd-route.rst

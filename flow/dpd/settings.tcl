@@ -5,8 +5,10 @@
 # south row plus an edge margin, and twice the tile and bank row in height.
 set tile_channel 12.0
 set edge_margin 3.0
-# A trial may set the bank row's height through DPD_BANK_ROW_HEIGHT.
-set bank_row_height [expr {[info exists ::env(DPD_BANK_ROW_HEIGHT)] ? $::env(DPD_BANK_ROW_HEIGHT) : 30.0}]
+# The bank row is 45 um tall: at 30 um the buses between the hub and the
+# western tiles and banks overflowed it in global routing. A trial may set
+# another height through DPD_BANK_ROW_HEIGHT.
+set bank_row_height [expr {[info exists ::env(DPD_BANK_ROW_HEIGHT)] ? $::env(DPD_BANK_ROW_HEIGHT) : 45.0}]
 
 # keep-outs around macros, in um
 # Tiles keep 1 um of the channel on each side, so 10 um of rows remain in

@@ -19,10 +19,11 @@ one global-routing pass `runs/dpd_congestion.png` (`runs/dpd-route.rst`).
 
 ## Targets
 
-Figures are from commit `1067e8d` and the runs named in `runs/`. The
+Figures are from commit `1067e8d` (tile) and `cb88d6a` (the top's 45 um
+bank row), and the runs named in `runs/`. The
 design is not signed off. The tile is routed and has been through a full
-`signoff` run; the top level is placed with its clock tree and stops at
-global routing, with overflow in the bank row.
+`signoff` run; the top level is placed with its clock tree and globally
+routed without overflow on a 45 um bank row, and has no detailed routing.
 
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
@@ -30,11 +31,12 @@ global routing, with overflow in the bank row.
 | factor loop, read to write | at most 40 cycles at N = 16 | 24 (N + 8) | pipeline, bank assertion |
 | setup, tile, routed | not negative | +28.7 ps (sign-off, worst of modes and corners) | `signoff run signoff/tile.toml` |
 | hold, tile, routed | not negative | +6.5 ps (sign-off) | same |
-| setup, top, after the clock tree | not negative | -96.2 ps, estimated parasitics | `runs/dpd-route.rst` |
-| hold, top, after the clock tree | not negative | +33.2 ps SS, -7.1 ps FF, estimated | same |
+| setup, top, after the clock tree | not negative | -96.2 ps (30 um row), -150.2 ps (45 um row), estimated parasitics | `runs/dpd-route.rst` |
+| hold, top, after the clock tree | not negative | 30 um row: +33.2 ps SS, -7.1 ps FF; 45 um row: +14.7 ps, estimated | same |
+| top global routing | no overflow | 45 um row: 0 (30 um row: not cleared) | same |
 | SLVT share of cells | at most 35% | 0% (no SLVT cell is used at either level) | tile sign-off, placed top |
 | tile utilization | outline from 60% | 60.1% placed, 62.2% routed | `runs/tile-route.rst` |
-| plain channels between tiles | at most 12 um | 12 um | `make dpd-check` |
+| plain channels between tiles | at most 12 um | 12 um | `make dpd-check` (both rows) |
 | bit-slice registers on their sites | all, in the routed tile | 3,322 of 3,322, 0 off site | `make tile-check-slices` on the routed tile |
 | tile size | at most 72,000 cells (1.5 times the locked 48,000) | 40,124 synthesized | tile sign-off, size |
 | top's own logic | at most 54,000 (1.5 times the locked 36,000) | 41,586 logic cells | `runs/first-synthesis.rst` |
@@ -46,7 +48,8 @@ global routing, with overflow in the bank row.
 
 The RTL is frozen at commit b6fd616, and the outline derived from the
 placed tile at 60% is in `doc/plan.rst` (tile 75.6 x 138.24 um, die
-519.6 x 336.48 um, notch 259.8 x 168.24 um, 131,126 um2 of L).
+519.6 x 366.48 um with a 45 um bank row, notch 259.8 x 183.24 um,
+142,817 um2 of L).
 
 CI (`make ci`) runs the model checks, lock, design, bench, coverage and
 mutants at both levels, the tile's flow through global placement with its
@@ -74,16 +77,18 @@ Open:
   top-level RTL assertion that is judged before the registered reset acts
   (`signoff/pending`). The fix, taking out the assertion, changes the top's
   netlist and waits for the next top synthesis.
-- The top level stops at global routing: 56,288 units of horizontal overflow
-  in the bank row after the first pass (28,298 with the pin layers derated
-  by 0.3), not cleared by the extra passes. A trial with a 45 um bank row
-  gave 6,018 on the placed top (`runs/dpd-route.rst`); the flow keeps the
-  frozen 30 um row until a run routes the taller one. No
+- The top level stops at global routing. With a 30 um bank row the router
+  did not clear 56,288 units of horizontal overflow in the row (28,298 with
+  the pin layers derated by 0.3); with the 45 um row now in the flow, global
+  routing converged with no overflow, at setup -185.4 ps and hold -33.2 ps
+  before repair (`runs/dpd-route.rst`, in a trial build folder). Detailed
+  routing, GDS, the top's sign-off, IR drop and flat timing are not run, and
+  `make signoff` has not run to its end. No
   top routing, GDS, sign-off, IR-drop or flat-timing figure exists, and
   `make signoff` has not run to its end.
-- After the top's clock tree, the stream registers are clocked 107 ps before
-  the mean that their port budgets count from (setup -96.2 ps on
-  `m_axis_tready`).
+- After the top's clock tree, setup is -96.2 ps (30 um row) or -150.2 ps
+  (45 um row); on the 30 um row the stream registers were clocked 107 ps
+  before the mean that their port budgets count from.
 - A hold ECO on the routed tile stopped in detailed routing; the tile's own
   report reads hold 8 to 12 ps short at its bank address outputs, where
   sign-off, with its own extraction, reads +6.5 ps.
