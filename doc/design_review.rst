@@ -115,7 +115,8 @@ the parts of ``model/check_model.py``.
        forbids, and unturned they did not fit the 24 um left in the south arm.
      - high
      - Banks only in R0, R180, MX or MY. Tiles of 62 x 116 um in a 438 x 292
-       um box leave a 30 um bank row.
+       um box leave a 30 um bank row (45 um since the top's global routing
+       overflowed the 30 um row).
      - floorplan check on the placed top (macro orientation)
    * - S3
      - A block armed while the engine was busy was captured under the old
