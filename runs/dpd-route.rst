@@ -148,6 +148,15 @@ placement parasitics after repair.
 Global routing converged: no overflow on any layer after at most 10 extra
 passes (M2 19.2%, M3 15.0%, M4 18.1%, M5 9.8%, M6 11.4%, M7 0.9% used).
 On global-route parasitics before repair: setup -185.4 ps, hold -33.2 ps.
+Repair at global route then went wrong: setup repair ended at -609.6 ps
+(TNS -6,450.8 ps at the startpoints), worst endpoint
+``g_tile[1].u_tile/scan_en``. Both the clock-tree and the routing scripts
+freed ``scan_en`` from its case analysis for all of repair, so setup repair
+timed the scan enable as a 1 GHz path into every flop and tile and spent
+itself there; the after-tree setup figures above (-96.2 and -150.2 ps)
+carry that too. The run was stopped during hold repair. The scripts now
+free the enable only for electrical and hold repair.
+
 The 45 um row is now the flow's outline (``doc/plan.rst``); the top's
 results in the main build folder are still those of the 30 um row, so the
 next run of make takes the top from its floorplan again.

@@ -240,10 +240,15 @@ write_db $out/4_1_tree.odb
 
 # repair setup first, then hold with margin
 # The scan enable is constant in both modes, so repair would skip its net.
-# It is freed for the repair and held low again for the reports.
+# It is freed for electrical and hold repair, so that its net is buffered
+# and the shift paths get their hold buffers, and held low for setup repair:
+# free, it is timed as a 1 GHz path into every flop and tile, and setup
+# repair spends itself on that net.
 unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -28,10 +28,15 @@ report_worst_slack -min
 
 # repair on global-route parasitics
 # The scan enable is constant in both modes, so repair would skip its net.
-# It is freed for the repair and held low again for the reports.
+# It is freed for electrical and hold repair, so that its net is buffered
+# and the shift paths get their hold buffers, and held low for setup repair:
+# free, it is timed as a 1 GHz path into every flop and tile, and setup
+# repair spends itself on that net.
 unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
