@@ -88,7 +88,9 @@ Open:
   `make signoff` has not run to its end.
 - After the top's clock tree, setup is -96.2 ps (30 um row) or -150.2 ps
   (45 um row); on the 30 um row the stream registers were clocked 107 ps
-  before the mean that their port budgets count from.
+  before the mean that their port budgets count from. Those repairs ran with
+  the scan enable freed, which setup repair chased as a 1 GHz path; the
+  scripts now hold it low for setup repair, and no run has used them yet.
 - A hold ECO on the routed tile stopped in detailed routing; the tile's own
   report reads hold 8 to 12 ps short at its bank address outputs, where
   sign-off, with its own extraction, reads +6.5 ps.
