@@ -157,6 +157,14 @@ itself there; the after-tree setup figures above (-96.2 and -150.2 ps)
 carry that too. The run was stopped during hold repair. The scripts now
 free the enable only for electrical and hold repair.
 
+Clock tree again with the scan enable held for setup repair (commit
+90ebb74, resumed from the built tree in the same trial folder): setup
+repair ended at -63.7 ps (worst endpoint in back-substitution's complex
+MAC, ``u_backsub.u_mac.u_lane_q.accumulator[44]``), and hold repair, with
+5,307 buffers and setup violations allowed, left setup at -128.7 ps (TNS
+-5,657.7 ps, half the earlier -11,208) and hold +14.7 ps. Hold repair costs
+65 ps of setup: its buffers land on critical paths.
+
 The 45 um row is now the flow's outline (``doc/plan.rst``); the top's
 results in the main build folder are still those of the 30 um row, so the
 next run of make takes the top from its floorplan again.

@@ -170,3 +170,13 @@ extraction where the row says so.
      - not run
      -
      - dpd-route.rst
+   * - 45 um bank row, clock tree, scan enable held for setup repair
+     - dpd
+     - clock tree
+     - -128.7 (-63.7 before hold repair)
+     - -5,657.7
+     - +14.7 (both corners)
+     - not run
+     - not run
+     -
+     - dpd-route.rst
