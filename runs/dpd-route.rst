@@ -165,6 +165,12 @@ MAC, ``u_backsub.u_mac.u_lane_q.accumulator[44]``), and hold repair, with
 -5,657.7 ps, half the earlier -11,208) and hold +14.7 ps. Hold repair costs
 65 ps of setup: its buffers land on critical paths.
 
+Global routing of that tree (``flow/dpd/route.tcl`` of 90ebb74): no
+overflow on any layer after at most 12 extra passes (M2 19.2%, M4 17.8%,
+M6 11.6% used); on global-route parasitics before repair, setup -144.4 ps
+and hold -5.6 ps. Its repair was still running when this record was
+written, so no repaired or detailed-routed figure exists.
+
 The 45 um row is now the flow's outline (``doc/plan.rst``); the top's
 results in the main build folder are still those of the 30 um row, so the
 next run of make takes the top from its floorplan again.

@@ -180,3 +180,13 @@ extraction where the row says so.
      - not run
      -
      - dpd-route.rst
+   * - 45 um bank row, global route, scan enable held
+     - dpd
+     - global route (repair not finished)
+     - -144.4 before repair
+     -
+     - -5.6 before repair
+     - 0
+     - not run
+     -
+     - dpd-route.rst

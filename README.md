@@ -31,7 +31,7 @@ routed without overflow on a 45 um bank row, and has no detailed routing.
 | factor loop, read to write | at most 40 cycles at N = 16 | 24 (N + 8) | pipeline, bank assertion |
 | setup, tile, routed | not negative | +28.7 ps (sign-off, worst of modes and corners) | `signoff run signoff/tile.toml` |
 | hold, tile, routed | not negative | +6.5 ps (sign-off) | same |
-| setup, top, after the clock tree | not negative | -96.2 ps (30 um row), -150.2 ps (45 um row), estimated parasitics | `runs/dpd-route.rst` |
+| setup, top, after the clock tree | not negative | -128.7 ps (45 um row), estimated parasitics | `runs/dpd-route.rst` |
 | hold, top, after the clock tree | not negative | 30 um row: +33.2 ps SS, -7.1 ps FF; 45 um row: +14.7 ps, estimated | same |
 | top global routing | no overflow | 45 um row: 0 (30 um row: not cleared) | same |
 | SLVT share of cells | at most 35% | 0% (no SLVT cell is used at either level) | tile sign-off, placed top |
@@ -80,7 +80,7 @@ Open:
 - The top level stops at global routing. With a 30 um bank row the router
   did not clear 56,288 units of horizontal overflow in the row (28,298 with
   the pin layers derated by 0.3); with the 45 um row now in the flow, global
-  routing converged with no overflow, at setup -185.4 ps and hold -33.2 ps
+  routing converged with no overflow, at setup -144.4 ps and hold -5.6 ps
   before repair (`runs/dpd-route.rst`, in a trial build folder). Detailed
   routing, GDS, the top's sign-off, IR drop and flat timing are not run, and
   `make signoff` has not run to its end. No
@@ -88,9 +88,10 @@ Open:
   `make signoff` has not run to its end.
 - After the top's clock tree, setup is -96.2 ps (30 um row) or -150.2 ps
   (45 um row); on the 30 um row the stream registers were clocked 107 ps
-  before the mean that their port budgets count from. Those repairs ran with
-  the scan enable freed, which setup repair chased as a 1 GHz path; the
-  scripts now hold it low for setup repair, and no run has used them yet.
+  before the mean that their port budgets count from. The first repairs ran with
+  the scan enable freed, which setup repair chased as a 1 GHz path; with it
+  held low the 45 um row's tree gives -128.7 ps, of which hold repair costs
+  65 ps.
 - A hold ECO on the routed tile stopped in detailed routing; the tile's own
   report reads hold 8 to 12 ps short at its bank address outputs, where
   sign-off, with its own extraction, reads +6.5 ps.
