@@ -96,6 +96,11 @@ module dpd_tb;
   // clock
   real period_ns = 1.0;
 
+  // The design's assertions judge its state, which is arbitrary from power-up
+  // until the first reset has reached its minimum length: they are off until
+  // then (the monitor turns them on, below).
+  initial $assertoff(0, dut);
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
@@ -378,8 +383,11 @@ module dpd_tb;
     if (!rst_n) begin
       low_edges++;
       high_edges = 0;
-      if (low_edges >= RESET_MINIMUM)
+      if (low_edges >= RESET_MINIMUM) begin
+        if (!reset_seen)
+          $asserton(0, dut);
         reset_seen = 1'b1;
+      end
     end else begin
       low_edges = 0;
       if (high_edges < 2)
