@@ -106,7 +106,10 @@ proc tree_taps {} {
 }
 
 # pick the tap for a pin: the tap's arrival plus the new buffer's delay and
-# its wire, closest to the target, with a small cost for distance
+# its wire, closest to the target or before it, with a cost for distance
+# The buffer stands at the tap and drives the wire to the pins. At 0.2 ps a
+# micron the search took taps up to 300 um away, whose wires the later
+# repair_clock_nets buffered, which moved those macros 65 to 180 ps early.
 proc best_tap {taps target x y delay} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -115,9 +118,12 @@ proc best_tap {taps target x y delay} {
     lassign $tap net arrival tap_x tap_y
     set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
     set estimate [expr {$arrival + $delay + 0.45 * $distance}]
-    set cost [expr {abs($estimate - $target) + 0.2 * $distance}]
+    # An early pin is cheap, since delay buffers can pad it (below); a late
+    # one can only move to another tap.
+    set miss [expr {$estimate - $target}]
+    set cost [expr {($miss > 0 ? $miss : -0.3 * $miss) + 0.6 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
-      set best [list $net $arrival $distance]
+      set best [list $net $arrival $distance $tap_x $tap_y]
       set best_cost $cost
     }
   }
@@ -133,17 +139,108 @@ foreach inst [$block getInsts] {
   dict lappend macro_pins [$inst getName] $term
 }
 
-# tap each macro with a buffer of its own beside its clock pin
+# find the registers on port paths
+# Port budgets count from the registers' mean arrival, and the clocks check
+# holds these registers within 30 ps of it. The builder clocked them 20 to
+# 100 ps after the mean: they stand near the root, and it pads them towards
+# the deepest leaves. Late input registers then took hold buffers on the
+# m_axis_tready paths that cost those paths their setup. So they leave the
+# builder's leaves for buffers of their own, tapped by arrival like the
+# macros. Only flops count: a clock gate stays on its branch.
+proc port_register_terms {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] eq "clk"} continue
+    set pins {}
+    if {[get_property $port direction] eq "input"} {
+      foreach path [find_timing_paths -from $port -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+        lappend pins [$path pin]
+      }
+    } else {
+      foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 64 \
+          -unique_paths_to_endpoint] {
+        foreach pin [[$path path] pins] {
+          if {[get_property $pin is_register_clock]} {
+            lappend pins $pin
+            break
+          }
+        }
+      }
+    }
+    foreach pin $pins {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+      if {$inst eq "NULL" || ![regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
+      set term [$inst findITerm CLK]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        dict set found [$inst getName] $term
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# group the port registers by place, at most 24 to a buffer
+set port_terms [port_register_terms]
+set cells {}
+foreach term $port_terms {
+  lassign [$term getAvgXY] found x y
+  dict lappend cells [list [expr {$x / (20 * $dbu)}] [expr {$y / (20 * $dbu)}]] $term
+}
+set port_groups {}
+dict for {cell terms} $cells {
+  for {set first 0} {$first < [llength $terms]} {incr first 24} {
+    set group port_[dict size $port_groups]
+    dict set port_groups $group [lrange $terms $first [expr {$first + 23}]]
+    foreach term [dict get $port_groups $group] {
+      $term disconnect
+    }
+    dict set macro_pins $group [dict get $port_groups $group]
+  }
+}
+puts "cts: [llength $port_terms] port registers in [dict size $port_groups] groups"
+
+# mean arrival of a group's clock pins at the slow corner, in ps
+proc group_arrival {terms} {
+  set sum 0.0
+  foreach term $terms {
+    set sum [expr {$sum + [slow_arrival [$term getName]]}]
+  }
+  return [expr {$sum / [llength $terms]}]
+}
+
+# centre of a group's pins
+proc group_centre {terms} {
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]]
+}
+
+# tap each macro and port group with a buffer of its own
+# The buffer stands beside the tap net's driver, so that the tree net carries
+# only its input pin and a short stub, and the buffer drives the long wire to
+# the pins. Placed beside the pins instead, the stubs loaded the builder's
+# nets and spread the registers' latency from 33 ps (p5 to p95) to 77 ps.
+proc place_tap_buffer {buffer tap} {
+  $buffer setLocation [lindex $tap 3] [lindex $tap 4]
+  $buffer setPlacementStatus PLACED
+}
 set taps [tree_taps]
 set master [$db findMaster BUFx8_ASAP7_75t_L]
 set targets {}
 set buffers {}
 set chosen {}
+set centres {}
 dict for {inst_name terms} $macro_pins {
   set inst [$block findInst $inst_name]
-  set is_tile [string equal [[$inst getMaster] getName] dpd_tile]
+  set is_tile [expr {$inst ne "NULL" && [[$inst getMaster] getName] eq "dpd_tile"}]
   set target [expr {$is_tile ? $register_mean - $tile_insertion : $register_mean}]
-  lassign [[lindex $terms 0] getAvgXY] found x y
+  lassign [group_centre $terms] x y
   set index [dict size $buffers]
   set buffer [odb::dbInst_create $block $master clk_macro_buf_$index]
   set net [odb::dbNet_create $block clk_macro_$index]
@@ -154,8 +251,8 @@ dict for {inst_name terms} $macro_pins {
   }
   set tap [best_tap $taps $target $x $y 35.0]
   [$buffer findITerm A] connect [lindex $tap 0]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_tap_buffer $buffer $tap
+  dict set centres $inst_name [list $x $y]
   dict set targets $inst_name $target
   dict set buffers $inst_name $buffer
   dict set chosen $inst_name $tap
@@ -164,33 +261,36 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# move the taps of macros that missed their target
+# move the taps of macros that are late
 # Each pass measures the delay from the tap to the pin and picks again with
 # that delay in place of the estimate. A move that made a pin worse is
-# undone at the end.
+# undone at the end. Early pins stay, for the pads below.
 set best {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set taps [tree_taps]
   set moved 0
   dict for {inst_name buffer} $buffers {
     set term [lindex [dict get $macro_pins $inst_name] 0]
-    set arrival [slow_arrival [$term getName]]
+    set arrival [group_arrival [dict get $macro_pins $inst_name]]
     set target [dict get $targets $inst_name]
     set error [expr {$arrival - $target}]
-    if {![dict exists $best $inst_name] || abs($error) < abs([lindex [dict get $best $inst_name] 0])} {
-      dict set best $inst_name [list $error [dict get $chosen $inst_name]]
+    # An early pin counts a tenth, since the pads below take it up.
+    set badness [expr {$error > 0 ? $error : -0.1 * $error}]
+    if {![dict exists $best $inst_name] || $badness < [lindex [dict get $best $inst_name] 0]} {
+      dict set best $inst_name [list $badness [dict get $chosen $inst_name]]
     }
     puts [format "cts: pass %d, %s/%s at %.1f ps, target %.1f, error %+.1f" $pass $inst_name \
       [[$term getMTerm] getName] $arrival $target $error]
-    if {abs($error) <= 10.0 || $pass == 4} continue
+    if {$error <= 10.0 || $pass == 4} continue
     lassign [dict get $chosen $inst_name] tap_net tap_arrival tap_distance
     set delay [expr {$arrival - $tap_arrival - 0.45 * $tap_distance}]
-    lassign [$buffer getLocation] x y
+    lassign [dict get $centres $inst_name] x y
     set tap [best_tap $taps $target $x $y $delay]
     if {[lindex $tap 0] eq $tap_net} continue
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [lindex $tap 0]
+    place_tap_buffer $buffer $tap
     dict set chosen $inst_name $tap
     incr moved
   }
@@ -204,7 +304,84 @@ dict for {inst_name buffer} $buffers {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [lindex $tap 0]
+  place_tap_buffer $buffer $tap
   puts "cts: $inst_name back on [[lindex $tap 0] getName]"
+}
+
+# pad the macros and groups that are still early
+# Each pad is a buffer between the tap and the group's own buffer, at the
+# tap. The first pass puts in as many pads as the miss holds, at an
+# estimated 20 ps a pad; the later ones add or take away one at a time by
+# the measured delay of a pad, while the miss exceeds half a pad.
+set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
+set pads {}
+set pad_index 0
+proc add_pad {group buffer} {
+  global block pad_master pads pad_index
+  set input [$buffer findITerm A]
+  set tap_net [$input getNet]
+  set pad [odb::dbInst_create $block $pad_master clk_pad_buf_$pad_index]
+  set net [odb::dbNet_create $block clk_pad_$pad_index]
+  incr pad_index
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$pad findITerm Y] connect $net
+  [$pad findITerm A] connect $tap_net
+  lassign [$buffer getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  dict lappend pads $group $pad
+}
+proc remove_pad {group buffer} {
+  global pads
+  set pad [lindex [dict get $pads $group] end]
+  dict set pads $group [lrange [dict get $pads $group] 0 end-1]
+  set tap_net [[$pad findITerm A] getNet]
+  set net [[$pad findITerm Y] getNet]
+  set input [$buffer findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $tap_net
+}
+estimate_parasitics -placement
+set pad_delay {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed 0
+  dict for {group buffer} $buffers {
+    set arrival [group_arrival [dict get $macro_pins $group]]
+    set error [expr {$arrival - [dict get $targets $group]}]
+    set count [expr {[dict exists $pads $group] ? [llength [dict get $pads $group]] : 0}]
+    if {$pass > 1 && [dict exists $pad_delay $group]} {
+      lassign [dict get $pad_delay $group] before added
+      if {$added > 0} {
+        dict set pad_delay $group [list $arrival 0 [expr {max(5.0, ($arrival - $before) / $added)}]]
+      }
+    }
+    set delay [expr {[dict exists $pad_delay $group] && [llength [dict get $pad_delay $group]] > 2 ? \
+      [lindex [dict get $pad_delay $group] 2] : 20.0}]
+    set want 0
+    if {$error < -$delay / 2} {
+      set want [expr {$pass == 1 ? int(round(-$error / $delay)) : 1}]
+      set want [expr {min($want, 8 - $count)}]
+    } elseif {$error > $delay / 2 && $count > 0} {
+      set want -1
+    }
+    puts [format "cts: pad pass %d, %s at %+.1f ps from target, %d pads, %+d" $pass $group $error $count $want]
+    if {$want == 0} continue
+    dict set pad_delay $group [list $arrival $want $delay]
+    if {$want > 0} {
+      for {set k 0} {$k < $want} {incr k} {
+        add_pad $group $buffer
+      }
+    } else {
+      remove_pad $group $buffer
+    }
+    incr changed
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
 }
 
 # remove tree buffers left without loads
@@ -228,10 +405,16 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# report each macro against its target
+# time against the changed tree
+# The port budgets' reference register is picked again, since the tree has
+# moved the port registers.
+read_sdc constraints/dpd_func.sdc
+estimate_parasitics -placement
+
+# report each macro and port group against its target
 dict for {inst_name buffer} $buffers {
   set term [lindex [dict get $macro_pins $inst_name] 0]
-  set arrival [slow_arrival [$term getName]]
+  set arrival [group_arrival [dict get $macro_pins $inst_name]]
   puts [format "cts: final %s/%s at %.1f ps, error %+.1f" $inst_name [[$term getMTerm] getName] $arrival \
     [expr {$arrival - [dict get $targets $inst_name]}]]
 }
