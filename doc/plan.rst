@@ -540,12 +540,18 @@ at FF in the routed tile).
 At the top, ``clk`` enters at the notch's inner corner. The builder makes the
 register tree to the top's 7,262 flops with the eight tiles as macro sinks,
 so that on average a tile's pin is clocked its own insertion delay ahead of
-the top's registers. Each tile and each SRAM is then taken off the tree and
-given a clock buffer of its own beside its clock pin, fed from the tree net
-whose arrival comes closest to the pin's target: the registers' mean less the
-tile's insertion for a tile, the registers' mean for an SRAM
-(``flow/dpd/cts.tcl``). A tile's registers then line up with the top's, and
-an SRAM is clocked with the registers that talk to it.
+the top's registers. Three kinds of sink are then taken off the builder's
+leaves and tapped by arrival (``flow/dpd/cts.tcl``): each tile, each SRAM,
+and the registers on port paths, in groups of at most 24 by place, since the
+port budgets count from the registers' mean and the builder clocks the
+registers near the root late. Each gets a BUFx8 of its own, standing at the
+driver of the tree net whose arrival, plus the buffer and the wire to the
+pins, comes closest to its target: the registers' mean less the tile's
+insertion for a tile, the registers' mean otherwise. The buffer drives the
+long wire, so the builder's nets carry only its input pin. Taps that come
+out late are moved to earlier nets; sinks that come out early get BUFx4 pads
+between the tap and their buffer. A tile's registers then line up with the
+top's, and an SRAM is clocked with the registers that talk to it.
 
 Scan is full. Flops become SDFH scan flops by the project's script, and chains
 are stitched by location inside each tile and at the top. Every chain enters

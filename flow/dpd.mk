@@ -57,7 +57,7 @@ dpd-check-final: $(DPD_DIR)/6_final.odb
 # stays out of the file list.
 $(DPD_DIR)/1_synth.v: $(call content,$(DPD_RTL) flow/dpd/synth.tcl flow/common/synth.tcl) | $(DPD_VIEWS_TILE_SS)
 	@mkdir -p $(DPD_DIR)/logs
-	SYNTH_TOP=dpd_top SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(DPD_DIR)/reports SYNTH_CLOCK_PS=1000 \
+	SYNTH_TOP=dpd_top SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(DPD_DIR)/reports \
 	SYNTH_FILES="$(DPD_RTL)" \
 	SYNTH_MACRO_LIBS="$(foreach m,$(DPD_SRAMS),$(DPD_PLATFORM)/lib/NLDM/$(m).lib) $(DPD_VIEWS_TILE_SS)" \
 	yosys -q -l $(DPD_DIR)/logs/1_synth.log -c flow/dpd/synth.tcl
