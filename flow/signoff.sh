@@ -2,6 +2,8 @@
 # Sign-off of both levels and the project's own checks
 # Runs signoff on the tile and then on the top, and each of the project's own
 # scripts, whatever the result of the others; the summary lists each part.
+# With SIGNOFF_RECORD=1 both levels' figures are written to runs/signoff.csv
+# (after a change that moves them), and the record check compares nothing.
 # Parts that read different files run side by side: the scan and reset
 # simulations beside the tile's sign-off, flat timing after both levels'
 # sign-off, whose netlists and parasitics it reads.
@@ -34,7 +36,7 @@ verdict() {
   local name=$2
   local log=build/signoff/$name.log
   echo "signoff.sh: signoff run $config"
-  signoff run "$config" -j 6 > "$log" 2>&1
+  signoff run "$config" -j 6 ${SIGNOFF_RECORD:+--record} > "$log" 2>&1
   local line
   line=$(tail -n 1 "$log")
   case $line in

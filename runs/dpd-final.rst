@@ -1,0 +1,80 @@
+Top level: port-register taps, 800 ps synthesis, routing and sign-off
+=====================================================================
+
+Runs on the routed tile's views (``runs/tile-route.rst``), 45 um bank row.
+Slack at SS unless named; up to the clock tree with estimated parasitics,
+at global route on its parasitics.
+
+Clock tree: what spread the registers and what clocked the ports late
+---------------------------------------------------------------------
+
+Read on the 45 um trial of ``runs/dpd-route.rst`` (synthesis at 1,000 ps):
+
+- Hold before repair was -134.6 ps at FF on ``s_axis_tdata*`` into
+  ``u_capture.beat_data*``; the worst setup after repair, -134.4 ps, ran
+  from ``m_axis_tready`` through 16 hold buffers into
+  ``u_coefficients.beat_data*``. The 216 registers on port paths were
+  clocked +20 to +98 ps (SS) after the registers' mean, which their budgets
+  count from: they stand near the root, and the builder pads them.
+- The builder's own tree spread the registers' latency 33 ps from p5 to p95
+  (450 to 483 ps, SS). After the macros' taps it was 77 ps (476 to 553 ps):
+  each tap buffer stood beside its macro, and its input stub, up to 300 um
+  long, loaded a tree net that also clocks registers. The MAC accumulator's
+  worst path (-64.8 ps) had 110 ps of that skew against it.
+
+Changes (``flow/dpd/cts.tcl``): the port registers leave the builder's
+leaves in groups of at most 24 by place and are tapped like the macros; each
+tap buffer stands at the tap net's driver and drives the long wire itself;
+the tap search weighs distance at 0.6 ps a micron and an early pin at 0.3 of
+a late one; late taps move to earlier nets, and early sinks get BUFx4 pads.
+Trial runs of the tap stage on the same tree: at the drivers the spread
+stayed 34 ps; at 0.2 ps a micron the search took far taps, whose wires
+repair later buffered, so that three SRAMs came out 65 to 180 ps early.
+
+Synthesis at 1,000 ps: placement to global route
+------------------------------------------------
+
+``make dpd-place dpd-cts dpd-route``, 10 threads, on a netlist synthesised
+at the 1,000 ps target. Placement: setup -116.6 ps (TNS -5,242.1). Clock
+tree: tiles' pins -1.8 to +9.5 ps from target, SRAMs -5.0 to +53.2, port
+groups -7.4 to +37.5; registers 445 to 479 ps (p5 to p95, SS). Setup repair
+-146.3 to -63.5 ps, then 6,241 hold buffers: setup -65.1 ps (TNS -526.6),
+hold +14.8 ps. Global routing: no overflow after 11 passes; before repair
+setup -103.3 ps and hold -49.9 ps; setup repair stalled at -97.7 ps on
+``m_axis_tdata[47]``, whose drop count ABC had mapped as a 15-gate ripple.
+Stopped in hold repair, for the next run.
+
+Synthesis at 800 ps: placement and clock tree
+---------------------------------------------
+
+``flow/dpd/synth.tcl`` now sets ABC's target to 800 ps (45,494 cells,
+5,960 um2; every path met with ideal clocks and no wires, +53 ps). Floorplan,
+grid, placement and clock tree ran at 4 threads, the later stages at 10.
+
+- Placement: setup -50.7 ps (TNS -997.1), hold +17.4 ps SS, -72.5 ps FF.
+- Clock tree: register mean 458.5 ps at the build; 216 port registers in 27
+  groups. After taps and pads:
+
+  ============================ ================= ========
+  pins                         error (ps)        pads
+  ============================ ================= ========
+  tiles' clk (target 254.1)    +3.1 to +14.1     0 to 5
+  banks' clocks                -10.6 to +34.4    0 to 8
+  capture buffers              +4.0, +10.0
+  port groups                  -7.2 to +27.4
+  ============================ ================= ========
+
+  Registers' latency 434 to 543 ps at SS (p5 441.7, mean 459.8, p95 478.9),
+  255 to 348 ps at FF.
+- Repair after the tree: setup -83.0 ps to +10.8 ps, then 5,512 hold
+  buffers: setup -28.8 ps (TNS -972.8), hold +14.3 ps (both corners).
+
+Synthesis at 800 ps: global route
+---------------------------------
+
+``make dpd-route THREADS=10``: no overflow on any layer after the
+congestion passes (M2 to M7 at 1 to 19% use), 5 min 44 s. Before repair:
+setup -129.2 ps (``g_bank[7]`` read address), hold -33.5 ps (a tile's
+``op_write_slot``). Setup repair to +5.1 ps; 875 hold buffers (margin
+15 ps); after the incremental route, setup +4.1 ps, hold +7.5 ps, no
+negative slack.
