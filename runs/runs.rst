@@ -190,3 +190,43 @@ extraction where the row says so.
      - not run
      -
      - dpd-route.rst
+   * - 1,000 ps netlist, port groups and pads, global route
+     - dpd
+     - global route (stopped in hold repair)
+     - -97.7 after setup repair (m_axis_tdata[47])
+     - -724.9
+     - -49.9 before repair
+     - 0
+     - not run
+     -
+     - dpd-final.rst
+   * - 800 ps netlist, placement
+     - dpd
+     - placement
+     - -50.7
+     - -997.1
+     - +17.4 / -72.5
+     - not run
+     - not run
+     - 6,620 (place report)
+     - dpd-final.rst
+   * - 800 ps netlist, clock tree
+     - dpd
+     - clock tree
+     - -28.8 (+10.8 before hold repair)
+     - -972.8
+     - +14.3 (both corners)
+     - not run
+     - not run
+     -
+     - dpd-final.rst
+   * - 800 ps netlist, global route
+     - dpd
+     - global route
+     - +4.1
+     - 0
+     - +7.5
+     - 0
+     - not run
+     -
+     - dpd-final.rst
