@@ -143,6 +143,8 @@ puts "utilization"
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
+  # Fillers fill the rows of a finished layout and are not utilization.
+  if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set row_area 0.0
