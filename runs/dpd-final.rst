@@ -78,3 +78,31 @@ setup -129.2 ps (``g_bank[7]`` read address), hold -33.5 ps (a tile's
 ``op_write_slot``). Setup repair to +5.1 ps; 875 hold buffers (margin
 15 ps); after the incremental route, setup +4.1 ps, hold +7.5 ps, no
 negative slack.
+
+Synthesis at 800 ps: detailed routing, fill and GDS
+---------------------------------------------------
+
+``make dpd-final THREADS=12``: detailed routing in 12 passes, 1 h 33 min,
+peak 23 GB. Violations after each pass: 22,475, 5,211, 4,507, 277, 54, 52,
+39, 29, 29, 28, 28, 28. The 28 left (``build/dpd/reports/5_route_drc.rpt``):
+
+- M4, 7 shorts and 3 spacing errors at x = 259.5 um, between VSS and the
+  pins of ``s_axis_tdata`` (9) and ``rst_n`` on the notch's west edge;
+- M5, 18 shorts at y = 0.08 to 0.11 um, between nets and the abstracts of
+  the bottom row's tiles ``g_tile[2]`` to ``g_tile[5]``, at the south edge.
+
+Both are pin placement: the west-edge pins stand on a VSS shape, and the
+south-edge nets are routed over the tiles' M5 where those reach the die
+edge. Fill with both flavours' fillers; GDS merged with the tile's
+layout (``runs/dpd_route.png``). 52,998 cells, 7,295 um2 of cells.
+
+The project's report on the final database (``flow/dpd/report.tcl``,
+extracted with the platform's rules, both corners loaded): setup +60.5 ps
+(SS); hold -50.1 ps at SS (TNS -3,594.8), -33.6 ps at FF (TNS -4,055.2),
+worst on paths from the scheduler's ``op_write_slot`` and the hub's
+``dir_theta_in`` registers into tiles 4 and 5. Read with the slow corner
+alone, the extracted clock tree is much faster than the estimates it was
+balanced on: registers' latency 260.5 to 322.7 ps (mean 294.0; 459.8 at
+the tree), tiles' pins 102.9 to 176.3 ps. The tiles' target is the mean less
+their insertion (204.4 ps), so they are clocked 13 to 86 ps late, which
+costs hold into them.
