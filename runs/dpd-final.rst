@@ -91,9 +91,13 @@ peak 23 GB. Violations after each pass: 22,475, 5,211, 4,507, 277, 54, 52,
 - M5, 18 shorts at y = 0.08 to 0.11 um, between nets and the abstracts of
   the bottom row's tiles ``g_tile[2]`` to ``g_tile[5]``, at the south edge.
 
-Both are pin placement: the west-edge pins stand on a VSS shape, and the
-south-edge nets are routed over the tiles' M5 where those reach the die
-edge. Fill with both flavours' fillers; GDS merged with the tile's
+The first: the grid runs a VSS stripe on M5 at x = 259.44 to 259.56 um,
+the whole height of the die, right beside the pins (M4, x = 259.56 to
+259.8 um), and the M4 pads of its vias meet the wires that leave the pins.
+The second: the bottom row's tiles stand on the die's south edge, and nets
+to the south-edge pins are routed over the tiles' M5 where their abstracts
+reach the edge. Both are floorplan fixes (the stripe kept off the notch's
+edge, the tiles lifted off the south edge). Fill with both flavours' fillers; GDS merged with the tile's
 layout (``runs/dpd_route.png``). 52,998 cells, 7,295 um2 of cells.
 
 The project's report on the final database (``flow/dpd/report.tcl``,
@@ -101,8 +105,50 @@ extracted with the platform's rules, both corners loaded): setup +60.5 ps
 (SS); hold -50.1 ps at SS (TNS -3,594.8), -33.6 ps at FF (TNS -4,055.2),
 worst on paths from the scheduler's ``op_write_slot`` and the hub's
 ``dir_theta_in`` registers into tiles 4 and 5. Read with the slow corner
-alone, the extracted clock tree is much faster than the estimates it was
-balanced on: registers' latency 260.5 to 322.7 ps (mean 294.0; 459.8 at
-the tree), tiles' pins 102.9 to 176.3 ps. The tiles' target is the mean less
-their insertion (204.4 ps), so they are clocked 13 to 86 ps late, which
-costs hold into them.
+alone, this extraction gives the registers' latency 260.5 to 322.7 ps (mean
+294.0; 459.8 at the tree) and the tiles' pins 102.9 to 176.3 ps; sign-off's
+parasitics give the top's registers a mean of 432.4 ps (below), so this
+report's extraction is not relied on.
+
+Sign-off and flat timing
+------------------------
+
+``SIGNOFF_RECORD=1 make signoff THREADS=8`` in a fresh clone of commit
+1d28101 over the kept build folder, with ``signoff/pending`` as in 7984e4e.
+Nothing was rebuilt. Parts:
+
+- tile: SIGNOFF PASS, 26 checks (``runs/tile-signoff.rst``);
+- tile scan shift, four-state reset, tile slice sites: passed; top scan
+  shift on the final netlists: passed (8 chains);
+- top floorplan and scan check: failed on the final top, counting fillers
+  as utilization (100%); fixed in 229bf47, then 15.7% and all checks pass;
+- top ``signoff run``: not finished when the session's time ran out. Ended
+  checks: lock, size, design, bench, coverage, gatesim (22 of 22),
+  placement, grid, crossings, mutants, macros pass; lvs OPEN (shorts, the
+  pending row); structure FAIL (6 constant outputs ``m_axis_tdata[63:58]``
+  not listed), equiv FAIL and rtl FAIL (``g_tile*/scan_in`` differ from the
+  synthesised netlist and the RTL, rewired by the top's chains). drc had
+  done 98 of 385 windows after 50 minutes. Timing reports written by then
+  (worst slack, ps): func TT setup +164.6, hold +4.6; func FF setup +231.5,
+  hold -9.3 (scheduler into tile 1); shift SS hold +22.3; shift FF hold
+  -9.3; func SS not written.
+
+Flat timing, ``make flat-timing`` on sign-off's final netlists and
+parasitics of both levels, one session a corner and mode:
+
+======== ======== ========= ============================================
+corner   mode     setup     hold
+======== ======== ========= ============================================
+SS       func     -210.3    -71.7 (TNS -5,284.5)
+SS       shift    +5,334.6  -71.7
+FF       func     +183.3    -86.3 (TNS -11,992.9)
+FF       shift    +5,583.3  -86.3
+======== ======== ========= ============================================
+
+Worst setup: ``g_tile[2]`` ``dir_theta_req_band`` into the hub's
+``dir_theta_in``; worst hold: the scheduler's ``op_boundary``,
+``op_address`` and ``op_forward`` into ``g_tile[1]``'s control. The mean
+clock arrival is 540.8 ps over all registers and 432.4 ps over the top's own
+at SS: the tiles' registers are clocked about 108 ps after the top's, which
+the top's own run, timing the tiles by their Liberty views, does not show
+(hold -9.3 ps at FF).

@@ -230,3 +230,23 @@ extraction where the row says so.
      - not run
      -
      - dpd-final.rst
+   * - 800 ps netlist, detailed route, fill, GDS
+     - dpd
+     - GDS
+     - +60.5 (project's report; its extraction not relied on)
+     - 0
+     - -50.1 / -33.6 (same report)
+     - 0
+     - 28 router violations
+     - 7,295
+     - dpd-final.rst
+   * - top sign-off (not finished) and flat timing
+     - dpd
+     - sign-off
+     - flat -210.3 (SS func)
+     - -11,267.6 (flat)
+     - flat -71.7 / -86.3; sign-off -9.3 FF
+     - 0
+     - drc not finished
+     -
+     - dpd-final.rst

@@ -31,6 +31,12 @@ lib = { slow = "build/tile/dpd_tile_SS.lib", fast = "build/tile/dpd_tile_FF.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_tile*/scan_in"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis"
+reason = "scan flops and chains are inserted by the flow after synthesis; the top's chains are stitched into each tile's scan_in"
+
+# Bits 63:58 are zero in every output beat (interface, Output stream).
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "bits 63:58 are zero in every beat: coefficient beats use bits 40:0 and status beats bits 57:0"

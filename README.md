@@ -13,36 +13,35 @@ datapath.
 
 ![Routed tile](runs/tile_route.png)
 
-The picture is the routed tile (run record `runs/tile-route.rst`). The top
-level's placement is `runs/dpd_place.png` and its routing congestion after
-one global-routing pass `runs/dpd_congestion.png` (`runs/dpd-route.rst`).
+The picture is the routed tile (run record `runs/tile-route.rst`). The routed
+top level is `runs/dpd_route.png` (`runs/dpd-final.rst`, drawn by
+`flow/dpd/route_image.tcl`); its placement is `runs/dpd_place.png`.
 
 ## Targets
 
-Figures are from commit `1067e8d` (tile) and `cb88d6a` (the top's 45 um
-bank row), and the runs named in `runs/`. The
-design is not signed off. The tile is routed and has been through a full
-`signoff` run; the top level is placed with its clock tree and globally
-routed without overflow on a 45 um bank row, and has no detailed routing.
+Figures are from commit `1067e8d` (the tile's layout, signed off again at
+`bfc9f88`) and `1d28101` (the top's layout, from the 800 ps netlist of
+`a1737ac`), and the runs named in `runs/`. The tile is signed off (SIGNOFF
+PASS); the top is routed to GDS, and its `signoff` run had not reached a verdict when this was written: the drc deck had done 98 of its 385 windows after 50 minutes.
 
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
 | capture of both bands, N = 16 | at most 12,000 cycles | 11,773 | bench run `workload` |
 | factor loop, read to write | at most 40 cycles at N = 16 | 24 (N + 8) | pipeline, bank assertion |
-| setup, tile, routed | not negative | +28.7 ps (sign-off, worst of modes and corners) | `signoff run signoff/tile.toml` |
+| setup, tile, routed | not negative | +28.7 ps (sign-off, worst of modes and corners) | `runs/tile-signoff.rst` |
 | hold, tile, routed | not negative | +6.5 ps (sign-off) | same |
-| setup, top, after the clock tree | not negative | -128.7 ps (45 um row), estimated parasitics | `runs/dpd-route.rst` |
-| hold, top, after the clock tree | not negative | 30 um row: +33.2 ps SS, -7.1 ps FF; 45 um row: +14.7 ps, estimated | same |
-| top global routing | no overflow | 45 um row: 0 (30 um row: not cleared) | same |
-| SLVT share of cells | at most 35% | 0% (no SLVT cell is used at either level) | tile sign-off, placed top |
+| setup, top, routed | not negative | sign-off (top's own level, tiles by Liberty): +164.6 ps TT, +231.5 ps FF, SS not finished; flat timing: -210.3 ps SS | `build/signoff/dpd/timing`, `make flat-timing` (`runs/dpd-final.rst`) |
+| hold, top, routed | not negative | sign-off: +4.6 ps TT, -9.3 ps FF (func and shift), +22.3 ps SS shift; flat timing: -71.7 ps SS, -86.3 ps FF | same |
+| top routing | no overflow, no violation | global route 0 overflow; detailed route 28 violations left (25 shorts, 3 spacing) | `runs/dpd-final.rst` |
+| SLVT share of cells | at most 35% | 0% at both levels (no SLVT cell in either flow) | `make vt-share` |
 | tile utilization | outline from 60% | 60.1% placed, 62.2% routed | `runs/tile-route.rst` |
-| plain channels between tiles | at most 12 um | 12 um | `make dpd-check` (both rows) |
+| plain channels between tiles | at most 12 um | 12 um | `make dpd-check-final` |
 | bit-slice registers on their sites | all, in the routed tile | 3,322 of 3,322, 0 off site | `make tile-check-slices` on the routed tile |
 | tile size | at most 72,000 cells (1.5 times the locked 48,000) | 40,124 synthesized | tile sign-off, size |
-| top's own logic | at most 54,000 (1.5 times the locked 36,000) | 41,586 logic cells | `runs/first-synthesis.rst` |
-| static IR drop | 1% tile, 2% top | tile passes; top not run | tile sign-off, ir |
+| top's own logic | at most 54,000 (1.5 times the locked 36,000) | 45,494 cells (40,159 without buffers and ties) | 800 ps synthesis, `runs/dpd-final.rst` |
+| static IR drop | 1% tile, 2% top | tile passes; top not reached in its run | sign-off, ir |
 | tile power | | 22.25 mW at SS, workload run | tile sign-off, power |
-| sign-off | SIGNOFF PASS at both levels | tile: 25 checks pass, gatesim open; top not run | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | tile: PASS; top: no verdict (run not finished); structure, equiv and rtl fail, lvs open | `runs/tile-signoff.rst`, `runs/dpd-final.rst`, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -54,8 +53,8 @@ placed tile at 60% is in `doc/plan.rst` (tile 75.6 x 138.24 um, die
 CI (`make ci`) runs the model checks, lock, design, bench, coverage and
 mutants at both levels, the tile's flow through global placement with its
 checks, early sign-off of the placed tile and of the top's netlist, and the
-tile's floorplan and scan check; it passed on the landing of commit 7d0b801
-in 25 minutes, and on a fresh clone of commit 6a36d13 with an empty home
+tile's floorplan and scan check; it passed on the landing of commit 35cd61e
+in 1,238 s, and on a fresh clone of commit 6a36d13 with an empty home
 folder and an empty build folder here in about 22 minutes (8 passed, 0
 failed).
 
@@ -63,38 +62,55 @@ Closed: the specification, interface and review table; the bit-exact model
 and schedule; the full RTL at full size; the testbench (eleven runs, all
 passing on the RTL); coverage at both levels (lines and branches above 99%,
 in CI); mutants at both levels; the constraints of both levels in both
-modes; the tile from RTL to GDS (clock tree, routing with no violations,
-fill, GDS, views written one corner a session from the extracted routed
-tile); the tile's scan shift on its final netlist (6,289 stages, PASS); the
-four-state reset simulation (PASS); the top's scan chains on its placed
-netlist (eight chains, PASS); the top through placement and clock tree on
-the routed tile's views. `make` follows file content through stamps, so a
-fresh checkout over a kept build folder rebuilds nothing that is unchanged
-(seen on a fresh clone of 1067e8d for the tile's stages).
+modes; the tile from RTL to GDS and its sign-off (SIGNOFF PASS, 26 checks,
+`runs/tile-signoff.rst`); the tile's scan shift on its final netlist; the
+four-state reset simulation; the top from its 800 ps netlist through
+placement, clock tree, global routing (no overflow), detailed routing, fill
+and GDS on the routed tile's views. `make` follows file content through
+stamps, so a fresh checkout over a kept build folder rebuilds nothing that
+is unchanged (seen on fresh clones of 1067e8d and 1d28101).
 
 Open:
-- The tile's sign-off is not a pass: gatesim fails in every run on a
-  top-level RTL assertion that is judged before the registered reset acts
-  (`signoff/pending`). The fix, taking out the assertion, changes the top's
-  netlist and waits for the next top synthesis.
-- The top level stops at global routing. With a 30 um bank row the router
-  did not clear 56,288 units of horizontal overflow in the row (28,298 with
-  the pin layers derated by 0.3); with the 45 um row now in the flow, global
-  routing converged with no overflow, at setup -144.4 ps and hold -5.6 ps
-  before repair (`runs/dpd-route.rst`, in a trial build folder). Detailed
-  routing, GDS, the top's sign-off, IR drop and flat timing are not run, and
-  `make signoff` has not run to its end. No
-  top routing, GDS, sign-off, IR-drop or flat-timing figure exists, and
-  `make signoff` has not run to its end.
-- After the top's clock tree, setup is -96.2 ps (30 um row) or -150.2 ps
-  (45 um row); on the 30 um row the stream registers were clocked 107 ps
-  before the mean that their port budgets count from. The first repairs ran with
-  the scan enable freed, which setup repair chased as a 1 GHz path; with it
-  held low the 45 um row's tree gives -128.7 ps, of which hold repair costs
-  65 ps.
-- A hold ECO on the routed tile stopped in detailed routing; the tile's own
-  report reads hold 8 to 12 ps short at its bank address outputs, where
-  sign-off, with its own extraction, reads +6.5 ps.
+- The top's sign-off did not finish in the session: its drc deck runs
+  385 windows, about two at a time beside the other checks, 98 done after
+  50 minutes. Checks that had ended (`build/signoff/dpd.log`, run of
+  `make signoff` in a fresh clone of 1d28101): lock, size, design, bench,
+  coverage, gatesim (22 of 22), placement, grid, crossings, mutants and
+  macros pass; lvs is open (the pending row); structure fails on six
+  constant outputs (`m_axis_tdata[63:58]`, zero in every beat) and equiv and
+  rtl on the tiles' `scan_in` pins, which the top's chains rewire: both are
+  configuration, now listed in `signoff/dpd.toml` (an `[[allow]]` and the
+  pins under `[[inserted]]`), not yet run again.
+- Flat timing (`make flat-timing` on sign-off's netlists and parasitics,
+  both levels in one session a corner): setup -210.3 ps at SS from tile 2's
+  direction request into the hub, hold -71.7 ps at SS and -86.3 ps at FF
+  from the scheduler into tile 1. The tiles' registers are clocked about
+  108 ps after the top's (mean 540.8 ps for all registers, 432.4 ps for the
+  top's own at SS), while the top's own run, which takes the tiles from
+  their Liberty views, reads hold -9.3 ps at FF. The tree's tile taps need
+  balancing on routed parasitics, and the difference between the views and
+  flat timing is not explained yet.
+- Detailed routing of the top leaves 28 violations: 7 shorts and 3 spacing
+  errors on M4 where the wires from the `s_axis_tdata` and `rst_n` pins on
+  the notch's west edge meet the M4 pads of a VSS stripe that the grid runs
+  on M5 right beside them (x = 259.44 to 259.56 um), and 18 shorts on M5 at
+  the south edge (y = 0.08 um), where nets reach the bottom row's tiles over
+  their abstracts' M5. Both call for floorplan changes.
+- The project's own report on the routed top (`flow/dpd/report.tcl`,
+  extraction with the platform's rules) reads the top's registers at 294 ps
+  mean latency at SS, where sign-off's parasitics give 432 ps; its hold
+  figure (-50.1 ps at SS) is therefore not relied on, and the cause is not
+  found yet.
+- `make signoff`'s floorplan part failed on the final top because the check
+  counted fillers as utilization; fixed (229bf47), and the check then passes
+  on the final and the placed top when run alone.
+- Synthesis is not repeatable bit for bit: ABC gave 45,427 to 45,547 cells
+  in four runs of the same script. The content stamps keep the built
+  netlist, so a kept build folder is not rebuilt; an empty one gets a
+  netlist of the same size within 0.3%.
+- The tile's own report on extracted parasitics reads hold 8 to 12 ps short
+  at its bank address outputs, where sign-off, with its own extraction,
+  reads +6.5 ps; not explained.
 - Mutant survivors are listed in `runs/mutants.rst`, with the tests that
   answer them or the reason none can.
 - The four-state reset check simulates Yosys's elaboration of the RTL,
