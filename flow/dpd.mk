@@ -99,10 +99,14 @@ $(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl) 
 $(DPD_DIR)/5_route.odb: $(DPD_DIR)/5_1_grt.odb $(call content,flow/dpd/detail_route.tcl) $(DPD_SCRIPTS)
 	CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/detail_route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# repair on the routed top's own extraction, and route what changed
-$(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_route.odb $(call content,flow/dpd/eco.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl) $(DPD_SCRIPTS)
-	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/extract.tcl 2>&1 | tee $(DPD_DIR)/logs/5_3_extract.log; test $${PIPESTATUS[0]} -eq 0
-	CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/eco.tcl 2>&1 | tee $(DPD_DIR)/logs/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
+# split the routed top's long clock wires, then repair on its own
+# extraction, and route what changed
+ECO_OPENROAD = CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/eco.tcl
+$(DPD_DIR)/5_3_clock.odb: $(DPD_DIR)/5_route.odb $(call content,flow/dpd/eco.tcl flow/dpd/clock_buffers.tcl) $(DPD_SCRIPTS)
+	ECO_STEP=clock $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_clock.log; test $${PIPESTATUS[0]} -eq 0
+$(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl) $(DPD_SCRIPTS)
+	EXTRACT_STAGE=5_3_clock CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/extract.tcl 2>&1 | tee $(DPD_DIR)/logs/5_3_extract.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_STEP=repair $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # fill, final database, DEF and netlist
 $(DPD_DIR)/6_final.odb: $(DPD_DIR)/5_3_eco.odb $(call content,flow/dpd/final.tcl)

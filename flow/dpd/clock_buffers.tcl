@@ -53,3 +53,92 @@ proc local_clock_buffers {limit_um prefix} {
   puts "clock: $count clock buffers beside port register groups"
   return $count
 }
+
+# split long clock wires with a buffer on the way
+# The tree builder's repair_clock_nets buffers only the wire from the clock
+# port to the root. The tap wires to the tiles' clock drivers ran 156 to
+# 161 um, and one read 440 ps of slew at SS once extracted, against 320
+# allowed. A clock net whose sinks' centre lies over the given distance from
+# its driver gets a buffer part way, at the point nearest its middle that no
+# macro or keep-out covers.
+proc split_clock_wires {limit_um prefix {dry_run 0}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(2.0 * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } else {
+        lappend sinks $term
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach term $sinks {
+      lassign [$term getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    if {$distance <= $limit_um} continue
+    # find the free point nearest the middle
+    set place ""
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
+      set px [expr {round($driver_x + $fraction * ($x - $driver_x))}]
+      set py [expr {round($driver_y + $fraction * ($y - $driver_y))}]
+      set free 1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set place [list $px $py $fraction]
+        break
+      }
+    }
+    if {$place eq ""} {
+      puts [format "clock: %s spans %.1f um to %d sinks and has no free point on its way, left whole" \
+        [$net getName] $distance [llength $sinks]]
+      continue
+    }
+    lassign $place px py fraction
+    puts [format "clock: %s spans %.1f um from %s to %d sinks: buffer at %.2f of the way (%.1f, %.1f um)" \
+      [$net getName] $distance [[$driver getInst] getName] [llength $sinks] $fraction \
+      [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+    incr count
+    if {$dry_run} continue
+    set buffer [odb::dbInst_create $block $master ${prefix}_buf_$count]
+    set far_net [odb::dbNet_create $block ${prefix}_$count]
+    $far_net setSigType CLOCK
+    foreach term $sinks {
+      $term disconnect
+      $term connect $far_net
+    }
+    [$buffer findITerm Y] connect $far_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "clock: $count long clock wires split"
+  return $count
+}

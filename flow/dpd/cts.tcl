@@ -443,12 +443,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: removed $removed tree buffers without loads"
 
-# buffer long clock wires, with parasitics brought up to date first
-# The default length, 178 um, left the tap wires to four tiles' clock
-# drivers whole at 156 to 161 um: extracted, one read 440 ps of slew at SS
-# at its driver's input, against 320 allowed.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 100
+# split long clock wires
+# repair_clock_nets buffers only the wire from the clock port to the root,
+# and left the tap wires to four tiles' clock drivers whole at 156 to
+# 161 um: extracted, one read 440 ps of slew at SS at its driver's input,
+# against 320 allowed.
+split_clock_wires 100.0 clk_split
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,16 +1,23 @@
 # Top-level ECO on the routed database
 #
-# Repair against the routed top's own extraction, both corners, then route
-# only what changed. The earlier repairs worked on global-route estimates;
-# extracted, the routed top can still miss slew and hold by a few ps. The
-# round follows the usual order: extracted parasitics, incremental global
-# routing opened, repair, legalisation, the wires of every net whose pins
-# moved or changed taken off, incremental global routing closed, detailed
-# routing of the changed nets.
+# Two steps, each in a session of its own. The clock step splits the long
+# clock wires and routes them, so that the repair step reads their real
+# wires: split inside the repair's session, the new halves would have no
+# parasitics and the tiles behind them wrong arrivals. The repair step
+# works on the extraction of the clock step's database (flow/dpd/extract.tcl)
+# at both corners. The earlier repairs worked on global-route estimates;
+# extracted, the routed top can still miss slew and hold by a few ps. Each
+# step follows the usual order: incremental global routing opened, the
+# edits, legalisation, the wires of every net whose pins moved or changed
+# taken off, incremental global routing closed, detailed routing of the
+# changed nets.
 
 source flow/dpd/settings.tcl
 set out $::env(DPD_DIR)
-read_db $out/5_route.odb
+set step $::env(ECO_STEP)
+set input [dict get {clock 5_route repair 5_3_clock} $step]
+set output [dict get {clock 5_3_clock repair 5_3_eco} $step]
+read_db $out/$input.odb
 source flow/common/platform.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -25,11 +32,14 @@ set_global_routing_layer_adjustment M6-M7 0.1
 # It comes from a session of its own (flow/dpd/extract.tcl): extracted in
 # this one, the database lost the router's patches, and the incremental
 # route after repair broke 4,785 nets, most of them untouched, and crashed.
-foreach corner $corners {
-  read_spef -corner $corner $out/5_route.spef
+if {$step eq "repair"} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/$input.spef
+  }
 }
 
 proc eco_summary {label} {
+  set label ${::step}_$label
   foreach corner $::corners {
     puts [format "eco: %s, %s setup %.1f ps, hold %.1f ps" $label $corner \
       [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
@@ -37,7 +47,9 @@ proc eco_summary {label} {
   report_check_types -max_slew -max_capacitance -violators > $::out/reports/5_3_eco_${label}_electrical.txt
   puts "eco: $label, slew and capacitance violators in $::out/reports/5_3_eco_${label}_electrical.txt"
 }
-eco_summary before
+if {$step eq "repair"} {
+  eco_summary before
+}
 
 # remember every cell's master and place
 set before [dict create]
@@ -47,24 +59,36 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# buffer the port groups that the tree left far from their buffer
-# The clock-tree stage buffers every group that its placement leaves over
-# 20 um away; after routing, only a group that legalisation or repair moved
-# can still need one.
-source flow/dpd/clock_buffers.tcl
-local_clock_buffers 20.0 clk_eco
+if {$step eq "clock"} {
+  # split the long clock wires
+  # With none to split, the database passes on unchanged: even an empty
+  # incremental route takes 13 minutes.
+  source flow/dpd/clock_buffers.tcl
+  if {[split_clock_wires 100.0 clk_split] == 0} {
+    write_db $out/$output.odb
+    puts "eco: no clock wire to split, wrote $out/$output.odb unchanged"
+    exit
+  }
+} else {
+  # buffer the port groups that the tree left far from their buffer
+  # The clock-tree stage buffers every group that its placement leaves over
+  # 20 um away; after routing, only a group that legalisation or repair moved
+  # can still need one.
+  source flow/dpd/clock_buffers.tcl
+  local_clock_buffers 20.0 clk_eco
 
-# repair slew and capacitance, setup, then hold, on the extracted wires
-# The scan enable is freed for electrical and hold repair as in the earlier
-# stages, so that the shift paths keep their hold repair too, and held low
-# for setup repair.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 5
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-set_case_analysis 0 [get_ports scan_en]
+  # repair slew and capacitance, setup, then hold, on the extracted wires
+  # The scan enable is freed for electrical and hold repair as in the earlier
+  # stages, so that the shift paths keep their hold repair too, and held low
+  # for setup repair.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # legalize with the unchanged cells held, so that only new and resized
 # cells move
@@ -104,9 +128,9 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $changed cells added, resized or moved; [dict size $nets] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${output}_congestion.rpt
 
 # route the changed nets in detail
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1
-write_db $out/5_3_eco.odb
-puts "eco: wrote $out/5_3_eco.odb"
+detailed_route -output_drc $out/reports/${output}_drc.rpt -droute_end_iter 12 -verbose 1
+write_db $out/$output.odb
+puts "eco: wrote $out/$output.odb"
