@@ -311,7 +311,9 @@ is what the budgets rely on.
 
 Balance your tree so that the macro's ``clk`` pin is clocked earlier than your
 registers on the two streams by the insertion delay of the corner. The
-Liberty views must state the same delay as clock-tree-path arcs of ``clk``.
+Liberty views state the earliest and the latest clock arrival over every
+clocked pin, the tiles' registers included, as the minimum and maximum
+clock-tree-path arcs of ``clk``, and the mean lies between the two.
 The clock-pin slew is still open in this layout, with 59 of 7,262 register
 clock pins above 60 ps at TT (worst 163.5 ps, in port-register groups far
 from their tap buffer).
@@ -568,11 +570,11 @@ following.
    * - view
      - content
    * - GDS
-     - ``dpd_top`` with the tile's and the standard cells' layouts merged, filler cells included, and no mask shape in the notch. The kit's SRAM models have no layout, so the ten SRAM cells (``fakeram_256x128``, ``fakeregfile_64x64``) are empty and must be filled with real layouts in the chip. The die-area marker (235/0) is the bounding box, not the L.
+     - ``dpd_top`` with the tile's and the standard cells' layouts merged, filler cells included, and no mask shape in the notch. The kit's SRAM models have no layout, so the ten SRAM cells (``fakeram_256x128``, ``fakeregfile_64x64``) are empty and must be filled with real layouts in the chip. The die-area marker (235/0) is the bounding box, not the L. The floorplan's placement blockage over the notch, which the second layout's ``6_final.gds`` carries on 31/0 (no layer of the kit), is left out.
    * - LEF
      - ``MACRO dpd_top``, ``CLASS BLOCK``, ``SIZE 519.6 BY 366.48``, the 218 signal pins of the pin table with their layers and rectangles, VDD and VSS as the M9 straps, and obstructions over the L only, on M1 to M9. There must be no obstruction or pin in the notch.
    * - Liberty, SS, TT and FF
-     - one library a corner for the cell ``dpd_top``: setup and hold arcs of every input against ``clk``, clock-to-output arcs of every output, the insertion delay as minimum and maximum clock-tree-path arcs of ``clk``, and pin capacitances. Each is written from the final database with its extracted parasitics read back, the tile's view of the same corner and the SRAMs' typical views. The writer gives no power data, so the power figures are those of this page.
+     - two libraries a corner for the cell ``dpd_top``, ``dpd_top_SS.lib`` for max paths and ``dpd_top_SS_early.lib`` for min paths (SS as an example). Both hold setup and hold arcs of every input against ``clk``, clock-to-output arcs of every output, the earliest and latest clock arrival as minimum and maximum clock-tree-path arcs of ``clk``, and pin capacitances. The late library gives the latest clock-to-output and the early library the earliest, so you must read both, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``. Each is written from the final database with its extracted parasitics read back, the tile's view of the same corner and the SRAMs' typical views, and it carries no derates. The writer gives no power data, so the power figures are those of this page.
    * - netlist
      - the routed netlist of ``dpd_top`` with its eight ``dpd_tile`` and ten SRAM instances, and the tile's own routed netlist. Filler cells are physical only (the flow's ``6_final.v`` holds about 1.4 million of them) and need not be in it.
    * - SPEF, one a corner

@@ -21,7 +21,8 @@ VIEWS_TILE_SDC := $(call views_sdc,signoff/tile.toml)
 VIEWS_TILE_COPIES := dpd_tile.lef $(foreach c,$(VIEWS_CORNERS),dpd_tile_$(c).lib dpd_tile_$(c).spef)
 
 VIEWS_FILES := $(VIEWS_DIR)/dpd_top.gds $(VIEWS_DIR)/dpd_top.v $(VIEWS_DIR)/dpd_top.lef \
-  $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/dpd_top_$(c).lib $(VIEWS_DIR)/dpd_top_$(c).spef) \
+  $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/dpd_top_$(c).lib $(VIEWS_DIR)/dpd_top_$(c)_early.lib \
+    $(VIEWS_DIR)/dpd_top_$(c).spef) \
   $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_TOP_SDC))) \
   $(addprefix $(VIEWS_TILE)/,dpd_tile.gds dpd_tile.v $(VIEWS_TILE_COPIES) $(notdir $(VIEWS_TILE_SDC)))
 
@@ -54,10 +55,18 @@ $(VIEWS_STAMPS)/%.sha256: FORCE
 	@tmp=$@.$$$$.new; sha256sum $* > $$tmp; \
 	if cmp -s $@ $$tmp; then rm -f $$tmp; elif [ -e $@ ]; then mv -f $$tmp $@; else mv -f $$tmp $@; touch -d @1 $@; fi
 
-# copy the final layouts, netlists and the tile's views
-$(VIEWS_DIR)/dpd_top.gds: $(call views_content,$(DPD_DIR)/6_final.gds)
-	@mkdir -p $(@D)
-	cp $(DPD_DIR)/6_final.gds $@
+# copy the top's layout without the placement blockage marker
+# Layouts streamed before gds.sh left placement blockages out carry the
+# floorplan's blockage over the notch on 31/0, a layer that the kit's layer
+# map leaves free. The script stops if the kit uses that layer.
+VIEWS_GDS_MARKER := 31/0
+$(VIEWS_DIR)/dpd_top.gds: $(call views_content,$(DPD_DIR)/6_final.gds) $(call content,flow/views/top_gds.py)
+	@mkdir -p $(@D) $(VIEWS_DIR)/logs
+	$(PYTHON_EXE) flow/views/top_gds.py --marker $(VIEWS_GDS_MARKER) \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(DPD_DIR)/6_final.gds $@ \
+	  2>&1 | tee $(VIEWS_DIR)/logs/dpd_top_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# copy the final netlists and the tile's views
 $(VIEWS_DIR)/dpd_top.v: $(call views_content,$(DPD_DIR)/6_final.v)
 	@mkdir -p $(@D)
 	cp $(DPD_DIR)/6_final.v $@
@@ -85,15 +94,18 @@ $(VIEWS_DIR)/dpd_top.lef: $(call views_content,$(DPD_DIR)/6_final.odb) $(call co
 	DPD_DIR=$(DPD_DIR) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/dpd_top_lef.log flow/views/top_lef.tcl
 
 # extract the top and write its timing view, one corner a session
-# The session writes the SPEF, the timing view and last the routed top's
-# port arcs for views-check, so the arcs stand for the whole session. The
-# three are not targets of one rule: with all of a pattern rule's targets
-# asked for, make rebuilt them in every run.
+# The session writes the SPEF, the late and the early timing view and last
+# the routed top's port arcs for views-check, so the arcs stand for the
+# whole session. The four are not targets of one rule: with all of a
+# pattern rule's targets asked for, make rebuilt them in every run. The
+# early view's rule has the shorter stem, so make takes it over the late's.
+$(VIEWS_DIR)/dpd_top_%_early.lib: $(VIEWS_DIR)/reports/dpd_top_%_ports.txt ;
 $(VIEWS_DIR)/dpd_top_%.lib: $(VIEWS_DIR)/reports/dpd_top_%_ports.txt ;
 $(VIEWS_DIR)/dpd_top_%.spef: $(VIEWS_DIR)/reports/dpd_top_%_ports.txt ;
 $(VIEWS_DIR)/reports/dpd_top_%_ports.txt: \
     $(call views_content,$(DPD_DIR)/6_final.odb $(DPD_TILE_VIEWS)/dpd_tile_%.lib) \
-    $(call content,flow/views/top_timing.tcl flow/views/port_timing.tcl flow/common/platform.tcl constraints/dpd_func.sdc)
+    $(call content,flow/views/top_timing.tcl flow/views/early_view.tcl flow/views/port_timing.tcl \
+      flow/common/platform.tcl constraints/dpd_func.sdc)
 	@mkdir -p $(VIEWS_DIR)/logs
 	CORNERS=$* $(DPD_MACRO_ENV) MACRO_LIBS_$*=$(DPD_TILE_VIEWS)/dpd_tile_$*.lib VIEWS_DIR=$(VIEWS_DIR) \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/dpd_top_$*.log flow/views/top_timing.tcl
@@ -124,8 +136,8 @@ views-check-gds:
 # read the netlists, parasitics, constraints and timing views
 # The corners run side by side, one session at a time in each. Every
 # session leaves its exit status, and one that leaves none counts as failed.
-# The top's timing view is compared with the routed top within
-# VIEWS_TOLERANCE_PS on every port arc.
+# The top's late and early timing views are compared with the routed top
+# within VIEWS_TOLERANCE_PS on every port arc.
 VIEWS_TOLERANCE_PS ?= 2
 VIEWS_STA = sta -no_init -no_splash -threads 1 -exit
 views-check-timing:

@@ -9,17 +9,19 @@ netlists, the tile's views and the SDC of each mode are copies. The build
 folders are variables, so you can write the views of a kept copy of a
 layout without touching the flow's own folders::
 
-  make -j3 views DPD_DIR=build/dpd-s4 TILE_BUILD=build/tile-s4 VIEWS_DIR=build/views-dev
-  make views-check DPD_DIR=build/dpd-s4 TILE_BUILD=build/tile-s4 VIEWS_DIR=build/views-dev
+  make -j2 views DPD_DIR=build/dpd-s4 TILE_BUILD=build/tile-s4 VIEWS_DIR=build/views-h6
+  make views-check DPD_DIR=build/dpd-s4 TILE_BUILD=build/tile-s4 VIEWS_DIR=build/views-h6
 
 With the default folders, ``make views`` first brings ``dpd-final``,
 ``tile-final`` and ``tile-abstract`` up to date. Any other folder is read
 as it stands. The figures below are from these two commands on the working
-tree of commit 666fbbb, with the second layout of the top (the routed
-database of ``runs/dpd-closure.rst``, kept in ``build/dpd-s4``) and the
-signed-off tile (``build/tile-s4``), unless they name another command. From an empty views folder ``make -j3
-views`` took 4 min 36 s, three corner sessions of one thread side by side.
-A second run rebuilt nothing (4 s), and ``make views-check`` took 4 min.
+tree of commit eff721e with the changes of this record, on the second
+layout of the top (the routed database of ``runs/dpd-closure.rst``, kept in
+``build/dpd-s4``) and the signed-off tile (``build/tile-s4``), unless they
+name another command. Both ran on two cores (``taskset -c 12,13``). From an
+empty views folder ``make -j2 views`` took 7 min 34 s, two corner sessions
+of one thread side by side and then the third. A second run rebuilt
+nothing (7 s), and ``make views-check`` took 5 min 43 s.
 
 Views
 -----
@@ -27,9 +29,10 @@ Views
 ============= ===================================== ===================================
 view          top (``build/views/``)                tile (``build/views/tile/``)
 ============= ===================================== ===================================
-GDS           ``dpd_top.gds``, copy of 6_final.gds  ``dpd_tile.gds``, copy of 6_final.gds
+GDS           ``dpd_top.gds``, ``top_gds.py``       ``dpd_tile.gds``, copy of 6_final.gds
 LEF           ``dpd_top.lef``, ``top_lef.tcl``      ``dpd_tile.lef``, copy
-Liberty       ``dpd_top_{SS,TT,FF}.lib``,           ``dpd_tile_{SS,TT,FF}.lib``, copies
+Liberty       ``dpd_top_{SS,TT,FF}.lib`` and        ``dpd_tile_{SS,TT,FF}.lib``, copies
+              ``dpd_top_{SS,TT,FF}_early.lib``,
               ``top_timing.tcl``
 netlist       ``dpd_top.v``, copy of 6_final.v      ``dpd_tile.v``, copy of 6_final.v
 SPEF          ``dpd_top_{SS,TT,FF}.spef``,          ``dpd_tile_{SS,TT,FF}.spef``, copies
@@ -42,6 +45,26 @@ The SDC files are the ones that ``signoff/dpd.toml`` and
 from there. The three SPEF files of a level differ only in their date line,
 because one set of extraction rules serves every corner; the top's equal
 the flow's own ``6_final.spef``.
+
+The top's GDS is ``6_final.gds`` without the floorplan's placement
+blockage. KLayout streams that blockage onto a layer that the platform's
+layer map does not name (``PLACEMENT_BLK``), and it gave it 31/0, one
+rectangle exactly over the notch. ``flow/views/top_gds.py`` checks that the
+kit's layer properties (``asap7.lyp``, 108 layers) do not list 31/0, a
+layer that the kit's DRC deck does not read either, and then deletes it::
+
+  views: 31/0 is none of the 108 layers of /opt/orfs/flow/platforms/asap7/KLayout/asap7.lyp
+  views: removing the 31/0 box (259.8,183.24;519.6,366.48) from dpd_top
+  views: removed 1 shapes on 31/0
+
+``flow/common/gds.sh`` now turns ``produce-placement-blockages`` off in the
+generated KLayout settings, so layouts streamed from now on carry no such
+marker. Streamed with it from the kept DEFs into ``build/views-h6/gds-test``,
+the top's layout holds as many shapes on every layer of every cell and as
+many instances as ``build/dpd-s4/6_final.gds`` (1,159,531 shapes,
+2,866,480 instances), except the one rectangle on 31/0, and so does the
+view's copy. The tile's layout holds exactly the counts of
+``build/tile-s4/6_final.gds``, since its DEF has no placement blockage.
 
 The top's abstract
 ------------------
@@ -74,13 +97,40 @@ from its port, the clock's into every arc. The copy also sets the port
 delays from the clock edge instead of a register's clock pin, because
 ``write_timing_model`` sets port delays aside anyway, and a delay with a
 reference pin cannot be replaced for the comparison below. The session
-extracts the routed top, writes the SPEF, reads it back, writes the view and
-then measures the routed top's own port arcs.
+extracts the routed top, writes the SPEF, reads it back, writes the late
+view, corrects its clock insertion, writes the early view and then measures
+the routed top's own port arcs.
+
+``write_timing_model`` writes only the latest clock-to-output of each
+output, and OpenSTA 3.1.0 takes no second timing group for the earliest. A
+test cell with two ``rising_edge`` groups on one output, of 500 ps and of
+200 ps with ``min_delay_flag : true``, timed max paths at 511 ps and min
+paths at 501 ps, both from the first group, and with the two groups
+swapped it used the 200 ps group for both. A second library of the same
+cell with the 200 ps arc, read with ``read_liberty -min``, gave 511 ps on
+max and 201 ps on min paths (``build/views-h6/probe``). The early view
+``dpd_top_CORNER_early.lib`` is therefore a library of its own
+(``flow/views/early_view.tcl``): a copy of the late view whose
+clock-to-output tables hold the earliest arrival and its slew at the port,
+measured on the routed top without derates at every load of the late
+view's tables (nine loads from 1.44 to 368.64 fF), with no input delays and
+an output delay of 0 on every output. You read it for min analysis,
+``read_liberty -min dpd_top_SS_early.lib``, next to ``read_liberty -max
+dpd_top_SS.lib``.
+
+The clock-tree-path arcs of ``write_timing_model`` end at the tiles' clock
+pins, so at TT and FF its latest insertion (255.2 ps rise at TT) lacked the
+tiles' own 192.2 ps. The session replaces both arcs, rise and fall, with the
+routed top's figures from ``report_clock_latency
+-include_internal_latency`` without derates, which count every clocked
+pin, the tiles' registers through the tile's view.
 
 Each view carries setup and hold arcs on 140 inputs (``scan_en`` is held at
 0 in this mode and has none), clock-to-output arcs on 70 outputs
 (``m_axis_tdata[63:58]`` are constant), and the clock insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``. The
+late and the early view differ only in their library name, comment and the
+280 clock-to-output tables.
 
 Read back
 ---------
@@ -102,13 +152,15 @@ before it fails.
      - PASS
    * - ``views-check-gds``
      - KLayout reads both layouts (top cells ``dpd_tile`` and ``dpd_top``),
-       and no shape may lie in the top's notch
-     - FAIL
+       and no shape may lie in the top's notch (0 in it)
+     - PASS
    * - ``views-check-timing``, timing views at SS, TT and FF
-     - OpenSTA reads each view, links a wrapper with the final netlist's
-       ports, compares the pins of netlist, view and abstract (218 each),
-       and compares port arcs and clock insertion with the routed top
-     - FAIL
+     - OpenSTA reads the late view with ``-max`` and the early view with
+       ``-min``, links a wrapper with the final netlist's ports, compares
+       the pins of netlist, both views and abstract (218 each), and compares
+       port arcs, earliest and latest clock-to-output among them, and clock
+       insertion with the routed top
+     - PASS
    * - ``views-check-timing``, netlists
      - OpenSTA links the final netlist of each level with the cell, SRAM and
        tile views, reads the SPEF back (every driver annotated except 245 at
@@ -142,8 +194,34 @@ status 2 from make (``make views-check-lef VIEWS_CHECK_LEF=FILE``):
 
 The netlist check was seen to fail on the tile's SS parasitics with one
 net's section taken out (``FAIL: _61079_/Y drives 1 pins and has no
-parasitics``), and the layout check fails on the real top, as listed under
-the misses.
+parasitics``). The layout check failed on the top's own ``6_final.gds``
+(``FAIL: layer 31/0 shape at (259.8,183.24;519.6,366.48) in the notch``,
+``make views-check`` with ``VIEWS_DIR=build/views-dev``, which held a plain
+copy).
+
+The timing view check was seen to fail on four bad inputs in
+``build/views-h6/bad/``, each with exit status 1 from
+``VIEWS_DIR=build/views-h6/bad/CASE VIEWS_CORNER=SS VIEWS_TOLERANCE_PS=2 sta
+-no_init -no_splash -threads 1 -exit flow/views/check_lib.tcl``, which
+``views-check-timing`` counts as failed:
+
+* no early view::
+
+    Error: cannot read file build/views-h6/bad/early-missing/dpd_top_SS_early.lib.
+
+* the late view renamed as the early one, as the views were before::
+
+    FAIL: m_axis_tdata[0] clock_to_output_min: view 645.94 ps, routed top 627.79 ps, 18.15 ps apart
+    FAIL: 65 more clock_to_output_min arcs apart by more than 2 ps
+
+* the early view with ``m_axis_tdata[42]``'s delay tables 5 ps later::
+
+    FAIL: m_axis_tdata[42] clock_to_output_min: view 611.53 ps, routed top 606.43 ps, 5.10 ps apart
+
+* at TT, the late view with the writer's latest rising insertion
+  (255.17 ps) put back::
+
+    FAIL: clock insertion rise_max: view 255.2 ps, routed top 447.404 ps
 
 Port timing
 -----------
@@ -175,14 +253,15 @@ m_axis_tready        hold                  312.36   312.36   0.00   345.42
 rst_n                setup                 -267.47  -267.47  0.00   -234.53
 scan_in[0]           setup                 -251.62  -251.62  0.00   -218.23
 s_axis_tready        clock_to_output_max   786.58   786.51   0.07   825.83
-s_axis_tready        clock_to_output_min   760.96   622.46   138.50 591.33
+s_axis_tready        clock_to_output_min   622.55   622.46   0.09   591.33
 m_axis_tdata[0]      clock_to_output_max   647.95   647.56   0.39   679.94
-m_axis_tdata[0]      clock_to_output_min   645.94   627.79   18.15  596.40
+m_axis_tdata[0]      clock_to_output_min   628.11   627.79   0.32   596.40
 m_axis_tdata[42]     clock_to_output_max   928.52   928.41   0.11   974.84
-m_axis_tdata[42]     clock_to_output_min   922.91   606.43   316.48 576.11
+m_axis_tdata[42]     clock_to_output_min   606.53   606.43   0.10   576.11
 m_axis_tvalid        clock_to_output_max   766.11   765.90   0.21   804.19
-m_axis_tvalid        clock_to_output_min   737.13   597.09   140.04 567.23
+m_axis_tvalid        clock_to_output_min   597.34   597.09   0.25   567.23
 scan_out[0]          clock_to_output_max   926.81   926.77   0.04   973.10
+scan_out[0]          clock_to_output_min   899.68   899.63   0.05   854.65
 ==================== ===================== ======== ======== ====== ========
 
 Worst difference of each arc over all ports, in ps:
@@ -193,51 +272,46 @@ arc                   SS       TT       FF       ports over 2 ps
 setup (140 inputs)    0.00     0.00     0.00     0
 hold (140 inputs)     0.00     0.00     0.00     0
 clock_to_output_max   0.54     0.37     0.27     0
-clock_to_output_min   316.48   225.84   171.44   70 of 70 at each
+clock_to_output_min   0.64     0.40     0.25     0
 ===================== ======== ======== ======== ===================
+
+Before the early view, the earliest clock-to-output was 316.48, 225.84 and
+171.44 ps apart at worst (``m_axis_tdata[42]``), and all 70 outputs were
+over 2 ps at each corner (``VIEWS_DIR=build/views-dev``).
 
 Clock insertion, rise then fall, in ps (the routed top's figures include
 the tiles' own insertion through their views):
 
-====== ====================== ======================
-corner view min / max         routed top min / max
-====== ====================== ======================
-SS     322.2 / 578.9,         322.2 / 578.9,
-       350.2 / 644.1          350.2 / 644.1
-TT     259.6 / 255.2,         259.6 / 447.4,
-       269.7 / 277.6          269.7 / 480.1
-FF     223.4 / 218.1,         223.4 / 374.4,
-       226.7 / 237.2          226.7 / 398.3
-====== ====================== ======================
+====== ====================== ====================== ======================
+corner writer's min / max     view min / max         routed top min / max
+====== ====================== ====================== ======================
+SS     322.2 / 578.9,         322.2 / 578.9,         322.2 / 578.9,
+       350.2 / 644.1          350.2 / 644.1          350.2 / 644.1
+TT     259.6 / 255.2,         259.6 / 447.4,         259.6 / 447.4,
+       269.7 / 277.6          269.7 / 480.1          269.7 / 480.1
+FF     223.4 / 218.1,         223.4 / 374.4,         223.4 / 374.4,
+       226.7 / 237.2          226.7 / 398.3          226.7 / 398.3
+====== ====================== ====================== ======================
 
-The view times the inputs' setup and hold exactly and the latest
-clock-to-output within 0.54 ps. It does not time the earliest
-clock-to-output, and at TT and FF its latest clock insertion is short, so
-the timing part of ``views-check`` fails.
+The views time the inputs' setup and hold exactly and the latest and
+earliest clock-to-output within 0.64 ps at 4 fF, and they state the routed
+top's clock insertion, so the timing part of ``views-check`` passes.
 
 Misses and weaknesses
 ---------------------
 
-* The view has one clock-to-output value per output, the latest, because
-  ``write_timing_model`` writes only the late arrival. Where an output's
-  cone holds several registers the earliest change comes much sooner:
-  ``m_axis_tdata[42]`` is latest through the status beat's drop counter
-  (a chain of OR gates and an XOR after ``u_capture.drop_total``) and
-  earliest from ``u_coefficients.beat_data[42]``, 316.48 ps apart at SS
-  (``report_checks -to m_axis_tdata[42]`` in OpenSTA on the final netlist
-  and SPEF).
-  The view is therefore optimistic for hold at the receiving side, by 4 to
-  316 ps at SS, 3 to 226 ps at TT and 2 to 171 ps at FF. The 70 outputs stay
-  failing in ``views-check``.
-* At TT and FF the latest sink of the clock is a tile, and the view's
-  ``max_clock_tree_path`` holds only the wire and buffers to the tile's pin
-  (255.2 ps at TT), not the tile's own insertion (192.2 ps), so the rising
-  arc is even below the minimum (259.6 ps). At SS the latest sink is a top
-  register and the arcs are right.
-* The view carries no derates, the SRAMs' 10% included. Against the routed
-  top with the functional mode's derates its setup, hold and latest
-  clock-to-output arcs are 30 to 47 ps less pessimistic at SS (18 to 30 ps
-  at FF), so integration has to apply its own derates to it.
+* The earliest clock-to-output is only in the early view, so a tool that
+  reads the late view alone times hold at the receiving side with the
+  latest arrival (``m_axis_tdata[42]`` 928.52 ps against 606.53 ps at SS).
+  The early view must be read for min analysis.
+* The views' clock-to-output tables are compared with the routed top at
+  4 fF only. The early tables are measured at their own loads, the late
+  ones are ``write_timing_model``'s estimate from the port driver's own
+  table, and neither is compared at another load.
+* The views carry no derates, the SRAMs' 10% included. Against the routed
+  top with the functional mode's derates their setup, hold and clock-to-output
+  arcs are 30 to 47 ps less pessimistic at SS (18 to 30 ps at FF), so
+  integration has to apply its own derates to them.
 * The views are of the functional mode: ``scan_en`` is held at 0 and has
   no arcs, and the shift mode has no timing view.
 * The top's and the tile's views list VDD and VSS as plain inputs without
@@ -245,21 +319,33 @@ Misses and weaknesses
 * ``report_lib_cell`` stops with a segmentation fault on a view from
   ``write_timing_model`` (the tile's too), so the views are read back by
   linking a wrapper instead.
-* The top's GDS carries one rectangle over the whole notch on layer 31/0,
-  which the ASAP7 layer map does not name. It equals the floorplan's
-  placement blockage, which the platform's KLayout settings stream out
-  (``produce-placement-blockages``). The die area marker (235/0) spans the
+* The top's layouts streamed before ``gds.sh`` changed, the second
+  layout's included, still carry the 31/0 rectangle over the notch; only
+  the view's copy is without it. The die area marker (235/0) spans the
   whole bounding box, notch included; the layout check only notes it.
 * The 81 M9 straps of each rail start 9 nm below the die's south edge
   (y = -0.009 um) in the power grid that ``pdngen`` built, and so in the
   DEF, the GDS and the abstract's pins. The abstract check notes the 162
-  shapes beyond the bounding box; their cause was not looked for.
+  shapes beyond the bounding box. ``pdngen`` widens a core grid's area by
+  half the width of its widest followpin (0.018 um on M1 and M2) to the
+  north and south, and it makes every strap across that area
+  (``CoreGrid::getDomainBoundary``).
+  The trimming afterwards shortens the straps of the lower layers to their
+  last via but leaves the pin layer M9 at full length. The floorplan's
+  core starts at the die's south edge, so M9 starts at -0.009 um and ends
+  at 366.399 um. Given ``-extend_to_boundary``, the M9 line of
+  ``flow/dpd/pdn.tcl`` takes the die area instead, and in a trial from
+  ``build/dpd-s4/2_floorplan.odb`` (``build/views-h6/pdn-test``) the 81
+  straps of each rail ran from y = 0 to 366.48 um with the same shapes and
+  vias on every layer otherwise. The power grid has not been changed.
 * The SDC files source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``,
   so a session that reads them needs that file.
 * The abstracts carry no antenna data.
 
 Not checked: the views in a chip-level integration, the tile's views
 against its own routed database (they are ``abstract.tcl``'s, copied), the
-GDS against the LEF pin by pin, and ``make views`` on the flow's own
-folders ``build/dpd`` and ``build/tile``, which the views target would
-first rebuild from the current sources.
+GDS against the LEF pin by pin, the early view in another timing tool than
+OpenSTA, ``gds.sh`` in the flow's own ``make dpd-final`` and ``make
+tile-final`` (it was run on the kept DEFs only), and ``make views`` on the
+flow's own folders ``build/dpd`` and ``build/tile``, which the views target
+would first rebuild from the current sources.

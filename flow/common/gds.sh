@@ -21,6 +21,15 @@ ${PYTHON_EXE:-python3} "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$platform/KLayout/asap7.lyt" --output "$work/$design.lyt" \
   --lef-files $lefs $extra_lefs --reference-dir "$(dirname "$def")"
 
+# leave the placement blockages out
+# The platform's settings stream them onto a layer of no name in its layer
+# map, which KLayout numbers 31/0, and they are not mask shapes.
+sed -i 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' "$work/$design.lyt"
+if ! grep -q '<produce-placement-blockages>false<' "$work/$design.lyt"; then
+  echo "gds: placement blockages still streamed by $work/$design.lyt" >&2
+  exit 1
+fi
+
 # merge the cells' layouts into the routed design
 # The SRAM models have no layout, so their cells may stay empty.
 cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds"

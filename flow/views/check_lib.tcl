@@ -13,11 +13,12 @@ proc fail {text} {
   puts "FAIL: $text"
 }
 
-# read the view
+# read the late view for max paths and the early view for min paths
 # report_lib_cell crashes on a view from write_timing_model (the tile's
-# too), so the view is read back by linking it into a wrapper.
-read_liberty $views/$library.lib
-puts "views: read $views/$library.lib"
+# too), so the views are read back by linking them into a wrapper.
+read_liberty -max $views/$library.lib
+read_liberty -min $views/${library}_early.lib
+puts "views: read $views/$library.lib (max) and $views/${library}_early.lib (min)"
 
 # write a wrapper with the netlist's ports
 set netlist [open $views/dpd_top.v]
@@ -65,21 +66,25 @@ foreach {match name} [regexp -all -inline -line {^\s*PIN (\S+)} [read $lef]] {
   if {$name ni {VDD VSS}} { lappend lef_pins $name }
 }
 close $lef
-# The view lists each bus by its name and its bits, and, from the
+# The views list each bus by its name and its bits, and, from the
 # database's supply terminals, VDD and VSS as plain inputs without arcs.
-set lib_pins {}
-set lib_supply {}
-foreach pin [get_lib_pins $library/dpd_top/*] {
-  set name [get_property $pin name]
-  if {$name in {VDD VSS}} {
-    lappend lib_supply $name
-  } elseif {$name ni $ports || $name in $netlist_pins} {
-    lappend lib_pins $name
+set pin_lists [list abstract $lef_pins]
+foreach {label lib} [list "late timing view" $library "early timing view" ${library}_early] {
+  set lib_pins {}
+  set lib_supply {}
+  foreach pin [get_lib_pins $lib/dpd_top/*] {
+    set name [get_property $pin name]
+    if {$name in {VDD VSS}} {
+      lappend lib_supply $name
+    } elseif {$name ni $ports || $name in $netlist_pins} {
+      lappend lib_pins $name
+    }
   }
+  puts "views: supply pins in the $label: $lib_supply"
+  lappend pin_lists $label $lib_pins
 }
-puts "views: supply pins in the timing view: $lib_supply"
 set netlist_pins [lsort $netlist_pins]
-foreach {label pins} [list "timing view" $lib_pins abstract $lef_pins] {
+foreach {label pins} $pin_lists {
   if {[lsort $pins] ne $netlist_pins} {
     fail "the pins of the $label differ from the netlist's [llength $netlist_pins] ports"
   } else {

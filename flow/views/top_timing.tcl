@@ -66,6 +66,36 @@ source flow/views/port_timing.tcl
 report_clock_latency -include_internal_latency -digits 1 > $reports/dpd_top_${corner}_latency_derated.txt
 write_port_arcs $reports/dpd_top_${corner}_ports_derated.txt "routed top, $corner, derates of the functional mode"
 unset_timing_derate
-report_clock_latency -include_internal_latency -digits 1 > $reports/dpd_top_${corner}_latency.txt
+report_clock_latency -include_internal_latency -digits 3 > $reports/dpd_top_${corner}_latency.txt
+
+# state the insertion over every clocked pin in the view
+# write_timing_model ends the clock tree at the tiles' clock pins, so its
+# latest insertion lacked the tiles' own. The routed top's report counts
+# that through the tile's view, and its figures replace the writer's.
+set file [open $reports/dpd_top_${corner}_latency.txt]
+set latency [regexp -all -inline -line {^\s*([-\d.]+)\s+([-\d.]+) latency$} [read $file]]
+close $file
+if {[llength $latency] != 6} {
+  error "views: no rise and fall latency in $reports/dpd_top_${corner}_latency.txt"
+}
+lassign $latency -> rise_min rise_max -> fall_min fall_max
+set file [open $views/dpd_top_$corner.lib]
+set lib_text [read $file]
+close $file
+set pattern {(timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)}
+foreach {type rise fall} [list min_clock_tree_path $rise_min $fall_min max_clock_tree_path $rise_max $fall_max] {
+  set count [regsub [string map [list TYPE $type] $pattern] $lib_text "\\1[format %.5f $rise]\\2[format %.5f $fall]\\3" lib_text]
+  if {$count != 1} {
+    error "views: found the $type arc $count times in $views/dpd_top_$corner.lib, expected once"
+  }
+}
+set file [open $views/dpd_top_$corner.lib w]
+puts -nonewline $file $lib_text
+close $file
+progress "set the insertion: rise $rise_min to $rise_max ps, fall $fall_min to $fall_max ps"
+
+# write the early view and last the routed top's port arcs
+source flow/views/early_view.tcl
+progress "wrote $early_file"
 write_port_arcs $reports/dpd_top_${corner}_ports.txt "routed top, $corner, no derates"
 progress "measured the port arcs"
