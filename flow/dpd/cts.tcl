@@ -343,6 +343,16 @@ dict for {inst_name buffer} $buffers {
   puts "cts: $inst_name back on [[lindex $tap 0] getName]"
 }
 
+# split long clock wires
+# repair_clock_nets buffers only the wire from the clock port to the root,
+# and left the tap wires to four tiles' clock drivers whole at 156 to
+# 161 um: extracted, one read 440 ps of slew at SS at its driver's input,
+# against 320 allowed. The split comes before the pads, which then take up
+# what it changed: split after them, in the ECO stage of the third layout,
+# it clocked tile 2 50 ps before tile 1, and the link between them kept
+# 1.2 ps of setup slack.
+split_clock_wires 100.0 clk_split
+
 # pad the macros and groups that are still early
 # Each pad is a buffer between the tap and the group's own buffer, at the
 # tap. The first pass puts in as many pads as the miss holds, at an
@@ -443,12 +453,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: removed $removed tree buffers without loads"
 
-# split long clock wires
-# repair_clock_nets buffers only the wire from the clock port to the root,
-# and left the tap wires to four tiles' clock drivers whole at 156 to
-# 161 um: extracted, one read 440 ps of slew at SS at its driver's input,
-# against 320 allowed.
-split_clock_wires 100.0 clk_split
+# split what the moved groups' buffers left long
+split_clock_wires 100.0 clk_split_moved
 detailed_placement
 estimate_parasitics -placement
 
