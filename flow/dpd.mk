@@ -29,17 +29,32 @@ DPD_MACRO_ENV := \
 	MACRO_LIBS_FF="$(DPD_TILE_VIEWS)/dpd_tile_FF.lib" \
 	DPD_DIR=$(DPD_DIR)
 
+# the placed tile's views for synthesis, floorplan and placement
+# The placed tile's abstract equals the routed tile's (the tile's view rule
+# compares them), and placement times the tiles with ideal clocks anyway, so
+# the top's front end runs beside the tile's tree and routing.
+DPD_TILE_PLACE_VIEWS ?= $(DPD_TILE_VIEWS)/place
+DPD_TILE_PLACE_LEF := $(DPD_TILE_PLACE_VIEWS)/dpd_tile.lef
+DPD_TILE_PLACE_LIBS := $(DPD_TILE_PLACE_VIEWS)/dpd_tile_SS.lib $(DPD_TILE_PLACE_VIEWS)/dpd_tile_FF.lib
+DPD_FRONT_ENV := \
+	MACRO_LEFS="$(foreach m,$(DPD_SRAMS),$(DPD_PLATFORM)/lef/$(m).lef) $(DPD_TILE_PLACE_LEF)" \
+	MACRO_LIBS="$(foreach m,$(DPD_SRAMS),$(DPD_PLATFORM)/lib/NLDM/$(m).lib)" \
+	MACRO_LIBS_SS="$(DPD_TILE_PLACE_VIEWS)/dpd_tile_SS.lib" \
+	MACRO_LIBS_FF="$(DPD_TILE_PLACE_VIEWS)/dpd_tile_FF.lib" \
+	DPD_DIR=$(DPD_DIR)
+
 # the tile's views by content: a view rewritten unchanged rebuilds nothing
 # Synthesis reads the slow view only for the tile's ports, and placement
 # needs the abstract, so the timing views enter at the clock tree, where the
 # tiles' insertion delays and all later repair depend on them.
 DPD_TILE_LIB_STAMPS := $(call content,$(DPD_TILE_LIBS))
-$(call content,$(DPD_TILE_LEF)): $(DPD_TILE_LEF)
+$(call content,$(DPD_TILE_PLACE_LEF)): $(DPD_TILE_PLACE_LEF)
 $(call content,$(DPD_VIEWS_TILE_SS)): $(DPD_VIEWS_TILE_SS)
 $(call content,$(DPD_TILE_VIEWS)/dpd_tile_FF.lib): $(DPD_TILE_VIEWS)/dpd_tile_FF.lib
 $(call content,$(DPD_DIR)/1_synth.v): $(DPD_DIR)/1_synth.v
 
 DPD_OPENROAD = $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_THREADS) -exit
+DPD_FRONT_OPENROAD = $(DPD_FRONT_ENV) openroad -no_init -no_splash -threads $(DPD_THREADS) -exit
 
 .PHONY: dpd-synth dpd-floorplan dpd-place dpd-cts dpd-route dpd-eco dpd-final dpd-gds dpd-check dpd-check-final
 
@@ -59,27 +74,27 @@ dpd-check-final: $(DPD_DIR)/6_final.odb
 # synthesis with the tiles and SRAMs as black boxes
 # The tile comes from its Liberty view, as a hardened block, so its RTL
 # stays out of the file list.
-$(DPD_DIR)/1_synth.v: $(call content,$(DPD_RTL) flow/dpd/synth.tcl flow/common/synth.tcl) | $(DPD_VIEWS_TILE_SS)
+$(DPD_DIR)/1_synth.v: $(call content,$(DPD_RTL) flow/dpd/synth.tcl flow/common/synth.tcl) | $(DPD_TILE_PLACE_LIBS)
 	@mkdir -p $(DPD_DIR)/logs
 	SYNTH_TOP=dpd_top SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(DPD_DIR)/reports \
 	SYNTH_FILES="$(DPD_RTL)" \
-	SYNTH_MACRO_LIBS="$(foreach m,$(DPD_SRAMS),$(DPD_PLATFORM)/lib/NLDM/$(m).lib) $(DPD_VIEWS_TILE_SS)" \
+	SYNTH_MACRO_LIBS="$(foreach m,$(DPD_SRAMS),$(DPD_PLATFORM)/lib/NLDM/$(m).lib) $(firstword $(DPD_TILE_PLACE_LIBS))" \
 	yosys -q -l $(DPD_DIR)/logs/1_synth.log -c flow/dpd/synth.tcl
 
 # outline, macros, rows, taps and pins
-$(DPD_DIR)/2_floorplan.odb: $(call content,$(DPD_DIR)/1_synth.v $(DPD_TILE_LEF)) \
-    $(call content,flow/dpd/floorplan.tcl flow/common/scan_swap.tcl) $(DPD_SCRIPTS) | $(DPD_TILE_LIBS)
-	$(DPD_OPENROAD) flow/dpd/floorplan.tcl 2>&1 | tee $(DPD_DIR)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+$(DPD_DIR)/2_floorplan.odb: $(call content,$(DPD_DIR)/1_synth.v $(DPD_TILE_PLACE_LEF)) \
+    $(call content,flow/dpd/floorplan.tcl flow/common/scan_swap.tcl) $(DPD_SCRIPTS) | $(DPD_TILE_PLACE_LIBS)
+	$(DPD_FRONT_OPENROAD) flow/dpd/floorplan.tcl 2>&1 | tee $(DPD_DIR)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # power grid and bump sources
 $(DPD_DIR)/3_pdn.odb: $(DPD_DIR)/2_floorplan.odb \
     $(call content,flow/dpd/pdn.tcl flow/dpd/pins.tcl flow/dpd/bumps.tcl) $(DPD_SCRIPTS)
-	$(DPD_OPENROAD) flow/dpd/pdn.tcl 2>&1 | tee $(DPD_DIR)/logs/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
+	$(DPD_FRONT_OPENROAD) flow/dpd/pdn.tcl 2>&1 | tee $(DPD_DIR)/logs/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
 # scan, placement, repair and timing at the slow corner
 $(DPD_DIR)/4_place.odb: $(DPD_DIR)/3_pdn.odb $(call content,flow/dpd/place.tcl flow/dpd/scan_stitch.tcl $(DPD_SDC)) \
     $(DPD_SCRIPTS)
-	$(DPD_OPENROAD) flow/dpd/place.tcl 2>&1 | tee $(DPD_DIR)/logs/4_place.log; test $${PIPESTATUS[0]} -eq 0
+	$(DPD_FRONT_OPENROAD) flow/dpd/place.tcl 2>&1 | tee $(DPD_DIR)/logs/4_place.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) dpd-report DPD_REPORT_STAGE=4_place
 
 # clock tree and repair, with both corners loaded
@@ -87,7 +102,7 @@ $(DPD_DIR)/4_place.odb: $(DPD_DIR)/3_pdn.odb $(call content,flow/dpd/place.tcl f
 # database read afresh.
 $(DPD_DIR)/4_cts.odb: $(DPD_DIR)/4_place.odb \
     $(call content,flow/dpd/cts.tcl flow/dpd/cts_repair.tcl flow/dpd/scan_leaves.tcl flow/dpd/clock_buffers.tcl flow/common/clock_report.tcl) \
-    $(DPD_TILE_LIB_STAMPS) $(DPD_SCRIPTS)
+    $(DPD_TILE_LIB_STAMPS) $(DPD_SCRIPTS) | $(DPD_TILE_LEF)
 	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/cts.tcl 2>&1 | tee $(DPD_DIR)/logs/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/cts_repair.tcl 2>&1 | tee $(DPD_DIR)/logs/4_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -128,13 +143,16 @@ dpd-ir: $(DPD_DIR)/$(DPD_IR_STAGE).odb
 	cat $(DPD_DIR)/reports/$(DPD_IR_STAGE)_ir.txt
 
 # timing in both modes and a picture of a placed stage
+# The placed stage is timed with the placed tile's views, like placement.
 DPD_REPORT_STAGE ?= 4_place
+DPD_REPORT_ENV = $(if $(filter 4_place,$(DPD_REPORT_STAGE)),$(DPD_FRONT_ENV),$(DPD_MACRO_ENV))
 .PHONY: dpd-report
 dpd-report:
 	for mode in func shift; do \
-	  CORNERS="SS FF" DPD_REPORT_STAGE=$(DPD_REPORT_STAGE) DPD_REPORT_MODE=$$mode $(DPD_OPENROAD) flow/dpd/report.tcl \
+	  CORNERS="SS FF" DPD_REPORT_STAGE=$(DPD_REPORT_STAGE) DPD_REPORT_MODE=$$mode $(DPD_REPORT_ENV) \
+	    openroad -no_init -no_splash -threads $(DPD_THREADS) -exit flow/dpd/report.tcl \
 	    > $(DPD_DIR)/logs/$(DPD_REPORT_STAGE)_report_$$mode.log 2>&1 || exit 1; \
 	  cat $(DPD_DIR)/reports/$(DPD_REPORT_STAGE)_$${mode}_summary.txt; \
 	done
-	QT_QPA_PLATFORM=offscreen DPD_REPORT_STAGE=$(DPD_REPORT_STAGE) $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads 1 -gui -exit flow/dpd/image.tcl \
+	QT_QPA_PLATFORM=offscreen DPD_REPORT_STAGE=$(DPD_REPORT_STAGE) $(DPD_REPORT_ENV) openroad -no_init -no_splash -threads 1 -gui -exit flow/dpd/image.tcl \
 	  > $(DPD_DIR)/logs/$(DPD_REPORT_STAGE)_image.log 2>&1

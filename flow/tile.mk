@@ -18,6 +18,7 @@ TILE_VT ?= L R
 
 # stage that the top's views come from: 6_final, or 4_place for CI
 TILE_VIEW_STAGE ?= 6_final
+TILE_PLACE_VIEWS := $(TILE_BUILD)/place
 
 TILE_OPENROAD = TILE_BUILD=$(TILE_BUILD) TILE_UTILIZATION=$(TILE_UTILIZATION) \
   TILE_ASPECT=$(TILE_ASPECT) VT_FLAVOURS="$(TILE_VT)" \
@@ -116,13 +117,31 @@ $(TILE_BUILD)/reports/tile_route.png: $(TILE_BUILD)/6_final.odb $(call content,f
 # write the views for the top level, one corner a session
 # With several corners loaded, the fast view would get the slow corner's
 # clock-to-output and hide hold misses at the top.
+# The abstract must equal the placed tile's, on which the top was placed.
 TILE_VIEW_INPUTS := $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(call content,flow/tile/abstract.tcl) $(TILE_COMMON)
-$(TILE_BUILD)/dpd_tile_SS.lib $(TILE_BUILD)/dpd_tile.lef &: $(TILE_VIEW_INPUTS)
+$(TILE_BUILD)/dpd_tile_SS.lib $(TILE_BUILD)/dpd_tile.lef &: $(TILE_VIEW_INPUTS) | $(TILE_PLACE_VIEWS)/dpd_tile.lef
 	CORNERS=SS TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/abstract_SS.log flow/tile/abstract.tcl
+	cmp $(TILE_BUILD)/dpd_tile.lef $(TILE_PLACE_VIEWS)/dpd_tile.lef || \
+	  { echo "tile: the abstract of $(TILE_VIEW_STAGE) differs from the placed tile's" >&2; rm -f $(TILE_BUILD)/dpd_tile_SS.lib $(TILE_BUILD)/dpd_tile.lef; exit 1; }
 $(TILE_BUILD)/dpd_tile_FF.lib: $(TILE_VIEW_INPUTS)
 	CORNERS=FF TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/abstract_FF.log flow/tile/abstract.tcl
 $(TILE_BUILD)/dpd_tile_TT.lib: $(TILE_VIEW_INPUTS)
 	CORNERS=TT TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/abstract_TT.log flow/tile/abstract.tcl
+
+# the placed tile's views, for the top's synthesis, floorplan and placement
+# write_abstract_lef covers each occupied layer whole, and every layer and
+# pin is there once the tile is placed: its abstract equals the routed
+# tile's byte for byte (third layout), so the top need not wait for the
+# tile's tree and routing. Their timing has ideal clocks, as placement's.
+TILE_PLACE_INPUTS := $(TILE_BUILD)/4_place.odb $(call content,flow/tile/abstract.tcl) $(TILE_COMMON)
+$(TILE_PLACE_VIEWS)/dpd_tile_SS.lib $(TILE_PLACE_VIEWS)/dpd_tile.lef &: $(TILE_PLACE_INPUTS)
+	mkdir -p $(TILE_PLACE_VIEWS)
+	CORNERS=SS TILE_VIEW_STAGE=4_place TILE_VIEW_DIR=$(TILE_PLACE_VIEWS) $(TILE_OPENROAD) \
+	  -log $(TILE_BUILD)/logs/abstract_place_SS.log flow/tile/abstract.tcl
+$(TILE_PLACE_VIEWS)/dpd_tile_FF.lib: $(TILE_PLACE_INPUTS)
+	mkdir -p $(TILE_PLACE_VIEWS)
+	CORNERS=FF TILE_VIEW_STAGE=4_place TILE_VIEW_DIR=$(TILE_PLACE_VIEWS) $(TILE_OPENROAD) \
+	  -log $(TILE_BUILD)/logs/abstract_place_FF.log flow/tile/abstract.tcl
 
 tile-clean:
 	rm -rf $(TILE_BUILD)
