@@ -5,7 +5,8 @@
 # to the group: on such wires the registers' clock pins saw up to 163 ps of
 # slew at TT, against 60 allowed. A group whose registers lie over the given
 # distance from their buffer gets a BUFx8 at their centre, fed by the tap
-# buffer's wire.
+# buffer's wire. A group of one register counts too: in the third layout
+# u_scheduler.op_row[15], alone 33 um from its buffer, read 93.7 ps.
 proc local_clock_buffers {limit_um prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -22,7 +23,7 @@ proc local_clock_buffers {limit_um prefix} {
         lappend sinks $term
       }
     }
-    if {$driver eq "" || [llength $sinks] < 3} continue
+    if {$driver eq "" || [llength $sinks] == 0} continue
     set sum_x 0
     set sum_y 0
     foreach term $sinks {
@@ -140,5 +141,70 @@ proc split_clock_wires {limit_um prefix {dry_run 0}} {
     $buffer setPlacementStatus PLACED
   }
   puts "clock: $count long clock wires split"
+  return $count
+}
+
+# give register clock pins with a slow edge a buffer beside them
+# Sign-off holds register clock pins to 60 ps at TT, and the flow times SS
+# and FF only; on the third layout's extraction the slew at SS was 6 to 10%
+# above TT's on the two pins over 60 ps at TT, and no other pin read over
+# 45 ps at SS. The slow registers of one clock net get a BUFx6f at their
+# centre, fed from that net, unless its driver already stands within 10 um.
+proc slow_clock_buffers {limit_ps prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set slow {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+        continue
+      }
+      if {![regexp {^S?DFF|^SDF} [[[$term getInst] getMaster] getName]]} continue
+      set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      if {$pin eq ""} {
+        error "clock: no timing pin for [[$term getInst] getName]"
+      }
+      if {[get_property $pin slew_max] > $limit_ps} {
+        lappend slow $term
+      }
+    }
+    if {$driver eq "" || [llength $slow] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach term $slow {
+      lassign [$term getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $slow]}]
+    set y [expr {$sum_y / [llength $slow]}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    if {$distance <= 10.0} {
+      puts [format "clock: %s has %d slow register clock pins %.1f um from its driver, left" \
+        [$net getName] [llength $slow] $distance]
+      continue
+    }
+    incr count
+    set buffer [odb::dbInst_create $block $master ${prefix}_buf_$count]
+    set local_net [odb::dbNet_create $block ${prefix}_$count]
+    $local_net setSigType CLOCK
+    foreach term $slow {
+      $term disconnect
+      $term connect $local_net
+    }
+    [$buffer findITerm Y] connect $local_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s, %d register clock pins over %.0f ps, %.1f um from the driver: buffer %s" \
+      [$net getName] [llength $slow] $limit_ps $distance [$buffer getName]]
+  }
+  puts "clock: $count buffers beside slow register clock pins"
   return $count
 }

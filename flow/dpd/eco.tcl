@@ -76,6 +76,7 @@ if {$step eq "clock"} {
   # can still need one.
   source flow/dpd/clock_buffers.tcl
   local_clock_buffers 20.0 clk_eco
+  slow_clock_buffers 50.0 clk_slow
 
   # repair slew and capacitance, setup, then hold, on the extracted wires
   # The scan enable is freed for electrical and hold repair as in the earlier
