@@ -25,7 +25,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+# pdngen widens a core grid by half its widest followpin to the north and
+# south and trims no shape on the pin layer, so the M9 straps began 9 nm
+# below the die. Extended to the boundary, they end on the die's edges.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0 -extend_to_boundary
 
 # connect the layers
 # V6 and V8 arrays at pdngen's default pitch break the kit's cut spacing.
@@ -47,9 +50,14 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 # 5.4 um apart and M6 only every 10.8 um, a bank's 11 mA ran along thin M4
 # and M5 and read 22 to 35 mV. Each SRAM gets a wide M5 pair astride its
 # centre line, M6 pairs at 4.32 um across it, and an M7 pair up to M8.
-foreach {grid master width} {banks fakeregfile_64x64 8.36 buffers fakeram_256x128 16.72} {
+# The grid's halo is the placement keep-out: with the banks' grid at 2 um
+# and their keep-out at 1 um, the rows between had cells but no core strap,
+# and the VDD rail at y = 146.07 um ran 26.7 um under banks 1 and 3 with no
+# via. Sign-off read the third layout's worst drop there, 12.6 mV (2.0017%).
+foreach {grid master width halo_x halo_y} [list banks fakeregfile_64x64 8.36 $bank_halo_x $bank_halo_y \
+    buffers fakeram_256x128 16.72 $sram_halo $sram_halo] {
   define_pdn_grid -name $grid -macro -cells $master -orient {R0 R180 MX MY} -voltage_domains CORE \
-    -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
   set middle [expr {$width / 2}]
   add_pdn_stripe -grid $grid -layer M5 -width 0.408 -spacing 0.096 -pitch $width \
     -offset [expr {$middle - 0.048 - 0.408}] -number_of_straps 1 -starts_with POWER
