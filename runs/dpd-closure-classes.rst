@@ -285,25 +285,245 @@ chain to the final database, repairs on the routed top's extraction.
 The ECO stage on the third layout
 ---------------------------------
 
-``flow/dpd/eco.tcl`` on the routed third layout: extraction read setup
-+22.3 ps and hold -6.2 ps at SS, +224.8 and -39.0 ps at FF. Repair then
-found 250 hold endpoints (507 hold buffers) and changed 519 cells in all,
-and 1,001 nets had their wires taken off for incremental routing. Its
-detailed route did not come to an end: the first pass reported 293,774
-violations at 10% and 1,064,626 at 40%, with 4,785 nets whose routing broke
-connectivity, many of them untouched (``s_axis_tdata[121]``: "2 pin not
-visited, #guides = 14"), and the process stopped with a segmentation fault
-after 26 minutes. The incremental global route, opened on a database read
-from disk, seems to have given new guides to nets whose detailed wires it
-kept; not yet confirmed. A likelier cause: the stage extracted the routed
-database in the session in which it then routed, and extraction drops the router's patches
-(``flow/dpd/final.tcl`` writes its database before extraction for that
-reason), so the incremental route started from wires with pieces missing.
-The extraction now runs in a session of its own (``flow/dpd/extract.tcl``,
-commit 34b1919) and the ECO reads its SPEF. Run again so on the same
-routed database, the stage repaired the same 519 cells and its first
-detailed-route pass reported 441 violations at 10% and 976 at 50% (nine
-minutes in), with no connectivity break; it was stopped there, unfinished,
-when this record was written. The third layout has no final database, GDS
-or sign-off yet.
+``flow/dpd/eco.tcl`` on the routed third layout, first with the extraction
+in the ECO's own session: repair found 250 hold endpoints (507 hold
+buffers) and changed 519 cells; the incremental detailed route then broke
+4,785 nets, many of them untouched (``s_axis_tdata[121]``: "2 pin not
+visited, #guides = 14"), and stopped with a segmentation fault after 26
+minutes. Extraction drops the router's patches from the database it runs
+on (``flow/dpd/final.tcl`` already writes its database before extracting
+for that reason), so the route started from wires with pieces missing. The
+extraction now runs in a session of its own (``flow/dpd/extract.tcl``,
+commit 34b1919).
 
+The tap wires to four tiles' clock drivers (156 to 161 um) were the cause
+of two misses on the extraction: 440.2 ps of slew at ``clk_tile_buf_12/A``
+and tile 2's late clock behind it, which made the hold miss of -39.0 ps at
+FF on tile 2's ``x_ext_q`` inputs. ``repair_clock_nets`` buffers only the
+wire from the clock port to the root, so commit 53aa606 would have changed
+nothing. ``split_clock_wires`` (``flow/dpd/clock_buffers.tcl``, commit
+334e84f) puts a BUFx12 at the free point nearest a long clock net's middle,
+and the ECO stage runs in two steps, each in a session of its own: the
+clock step splits and routes those wires, extraction follows, and the
+repair step reads their real parasitics. The stage as run (scripts of the
+working tree at commit 334e84f, 14 threads, on the kept ``5_route.odb`` of
+commit b8dae35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it did
+     - detailed route, violations after each pass
+     - wall time
+   * - clock
+     - split ``clk_macro_10``, ``_7``, ``_12`` and ``_17`` (155.6 to
+       160.6 um) at 0.50 to 0.55 of the way; ``clk_macro_8`` (104.4 um,
+       all of its way over macros) left whole; 8 nets rerouted
+     - 158, 46, 45, 0
+     - 48 min
+   * - extraction
+     - ``5_3_clock.spef``
+     -
+     - 1 min
+   * - repair
+     - before: setup -0.9 ps SS, +224.5 ps FF; hold +19.6 ps SS, -8.8 ps
+       FF; 4 slew misses (worst ``_43105_/Y`` 393.6 ps); repair_design 9
+       buffers in 17 nets and 2 resized, 1 setup endpoint (one Vt swap),
+       106 hold endpoints (145 hold buffers); 157 cells changed, 312 nets
+       rerouted
+     - 422, 66, 47, ..., 1, 1, 0
+     - 54 min
+   * - fill and final database, GDS
+     - 1,390,032 fillers
+     -
+     - 1 min, 1 min
+
+The first two passes of each incremental detailed route took about 20
+minutes each however few nets changed, like the first passes of the full
+route; the later passes took a few minutes. On the final database the
+project's report (``flow/dpd/report.tcl``, extraction read back at both
+corners) reads setup +1.2 ps at SS (tile 1 into tile 2's link input,
+``x_link_in_q[6]``: after the split tile 2 is clocked 49.6 ps before
+tile 1), hold +11.5 ps at SS and +5.6 ps at FF, shift setup +5,447.7 ps,
+50,847 cells. The own static drop of the final database (``flow/dpd/ir.tcl``)
+reads 9.8 mV (1.55%) on VDD.
+
+Since then the tree stage splits long clock wires itself, before its pads
+take up the change (commit 5a7b2a5), so the ECO's clock step finds nothing
+to split and passes the database on (a step with nothing to route would
+still take 13 minutes), and global routing repairs slew once more after its
+reroute (commit 055faba). Neither has run yet.
+
+Sign-off of the third layout
+----------------------------
+
+``signoff run signoff/dpd.toml --out build/signoff/dpd6 -j 10`` on the
+final database above (working tree at commit 334e84f, with
+``signoff/pending`` empty), the tile's signed-off views beside it.
+
+Verdict: SIGNOFF FAIL, 27 checks passed, ir, clocks and record failed
+(frozen, antenna, rebuilt and faults not applicable). The run took 87
+minutes.
+
+.. list-table:: Top sign-off of the third layout, worst slack in ps, setup / hold
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - +1.2 / +10.7
+     - +143.7 / +8.6
+     - +216.1 / +5.7
+   * - shift
+     - +5,447.2 / +10.7
+     - +5,593.7 / +8.6
+     - +5,666.1 / +5.7
+
+.. list-table:: Classes, second layout against third
+   :header-rows: 1
+
+   * - class
+     - second layout (sign-off of 92e67ca)
+     - third layout (this run)
+   * - slack
+     - setup -65.6 ps SS, hold -8.3 ps FF
+     - pass, 36 of 36 (setup +1.2 ps SS, tile 1 into tile 2's link input;
+       hold +5.7 ps FF)
+   * - electrical
+     - 25 slew misses at SS, worst 538.6 ps
+     - pass, worst slew 293.4 ps at SS against 320
+   * - routing
+     - 2 M5 spacing errors at scan pins
+     - pass, 0 violations, 0 opens of 52,909 nets
+   * - ir
+     - 6.80% VDD, 6.93% VSS
+     - fail: 2.0017% VDD (12.6 mV at ``wire12049``, 139.32, 146.07 um),
+       1.701% VSS (10.7 mV), against 2%
+   * - clocks
+     - 59 of 7,262 register clock pins over 60 ps at TT, worst 163.5 ps
+     - fail: 2 of 7,310 over, ``u_scheduler.op_row[15]`` 93.7 ps and
+       ``u_scheduler.x_ext_i[148]`` 66.8 ps; port skew 37.5 ps at SS
+       (50 allowed)
+   * - drc, lvs
+     - pass
+     - pass
+   * - record
+     - pass
+     - fail: setup_slack_ns 0.0012 against the recorded -0.0656, and
+       wire_length_um 690,974 against 675,170, figures of the second layout
+
+Other figures of the run: 265.7 mW at SS on the workload, die 189,473 um2
+(goal at most 190,424), 50,847 placed cells, clock latency 503.3 ps at SS,
+clock skew 76.9 ps.
+
+Causes of the three misses, and the fixes since, none of them run yet:
+
+* ir. The worst cells sit on one VDD rail, y = 146.07 um, between banks 1
+  and 3. The SRAMs' macro grids had a halo of 2 um, the banks' placement
+  keep-out is 1 um, so the core's M5 straps stopped 2 um from each bank
+  while cells were placed up to 1 um from it. Read from the database, the
+  via stacks of the core straps at x = 127.4 to 149.0 um end at the rail
+  y = 145.53 um and the gap's stack begins at y = 146.61 um, so the rail at
+  146.07 um ran 26.7 um with no via, fed only along M1 and M2, under a
+  clock leaf buffer and the scheduler's lookup registers. The banks' grid
+  now takes the banks' keep-out as its halo (``flow/dpd/pdn.tcl``). The
+  flow's own analysis (``flow/dpd/ir.tcl``) read 1.55% on the same final
+  database: it does not find this spot, and is no stand-in for sign-off
+  here.
+* clocks. ``u_scheduler.op_row[15]`` is a port-register group of one,
+  33 um from its buffer, and ``local_clock_buffers`` skipped groups under
+  three registers; ``u_scheduler.x_ext_i[148]`` hangs on a trunk net 85 um
+  from its BUFx12. The tree stage now buffers a group of any size, and the
+  ECO stage puts a BUFx6f beside register clock pins over 50 ps at SS
+  (``slow_clock_buffers``, commit 1b679b8); on this final database's
+  extraction it picks exactly these two pins.
+* record. ``runs/signoff.csv`` held the second layout's figures; it was
+  renewed for slack and routing by ``signoff run signoff/dpd.toml --only
+  slack,routing --record``.
+
+Own checks of the third layout
+------------------------------
+
+On the same final database and sign-off's netlists and parasitics
+(``build/signoff/dpd6`` for the top, the tile's sign-off run beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+   * - flat timing, both netlists and SPEF of each level
+     - ``make flat-timing FLAT_TOP_RUN=build/signoff/dpd6 FLAT_TILE_RUN=build/signoff/tile5``
+     - PASS: func SS setup +3.6 ps (tile 1 into tile 2, ``forward_q[6]``
+       to ``link_q_q[6]``), hold +33.4 ps; func FF setup +232.8 ps, hold
+       +9.8 ps (``regressor_i[83]`` into ``u_scheduler.x_ext_i[83]``);
+       shift SS +5,418.7 / +33.4 ps, FF +5,672.2 / +9.8 ps. Second layout:
+       setup -78.9 ps, hold -15.4 ps SS and -14.6 ps FF
+   * - scan shift, top and tiles
+     - ``make scan-shift-dpd DPD_NETLIST=build/dpd/6_final.v``
+     - PASS, 8 chains, 7,310 scan flops of the top on chains, 1,424 s
+   * - floorplan and scan targets
+     - ``flow/check_floorplan.tcl`` on ``6_final.odb``
+     - PASS (every check)
+   * - SLVT share
+     - ``make vt-share`` on both signed-off netlists
+     - PASS, 0 of 383,255 standard cells
+
+Sign-off times the tiles by their views; flat timing reads their netlists.
+The two agree on the worst setup path (tile 1 into tile 2's link input:
++1.2 and +3.6 ps at SS), and flat timing's hold is 4 ps better at FF.
+
+Stage times of the third layout
+-------------------------------
+
+From the build folder's file times and the stage logs; 14 threads for the
+top's detailed routing and ECO stage, 8 for the rest, the top's sign-off at
+``-j 10`` beside nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - tile synthesis
+     - 1.3 min
+   * - tile floorplan, grid, slices, placement
+     - 5 min
+   * - tile tree, routing and fill
+     - 51 min
+   * - tile views (three corner sessions)
+     - 8 min
+   * - top synthesis
+     - 1.2 min
+   * - top floorplan, grid, pins and bumps
+     - 4 min
+   * - top placement with its report
+     - 16 min
+   * - top tree and repair
+     - 16 min
+   * - top global route and repair
+     - 49 min
+   * - top detailed route
+     - 66 min
+   * - top ECO clock step (4 wires split)
+     - 48 min
+   * - top extraction and ECO repair step
+     - 55 min
+   * - top fill, final database, GDS
+     - 2 min
+   * - top sign-off
+     - 87 min
+   * - tile sign-off (third layout, beside other runs)
+     - 38 min
+   * - flat timing, four sessions side by side
+     - 7 min
+
+Serially, as ``make signoff`` ran until now, that is about seven hours
+(417 minutes). The top's front end now runs on the placed tile's views beside the
+tile's tree and routing, and the ECO's clock step passes the database on
+when the tree has split the long wires itself; with those, a clean run
+takes about 350 minutes, close to six hours.

@@ -340,3 +340,33 @@ extraction where the row says so.
      - not run
      -
      - dpd-closure-classes.rst
+   * - third layout, top, ECO stage (clock step and repair), final
+     - dpd
+     - final, project's extraction
+     - +1.2
+     - 0
+     - +11.5 / +5.6
+     - 0
+     - 0 router violations
+     - 7,391
+     - dpd-closure-classes.rst
+   * - third layout, top, sign-off (SIGNOFF FAIL: ir, clocks, record)
+     - dpd
+     - sign-off
+     - +1.2
+     - 0
+     - +10.7 / +5.7
+     - 0
+     - pass
+     - 7,391
+     - dpd-closure-classes.rst
+   * - third layout, top, flat timing with the tiles' netlists
+     - dpd
+     - sign-off's netlists and parasitics
+     - +3.6
+     - 0
+     - +33.4 / +9.8
+     -
+     -
+     -
+     - dpd-closure-classes.rst
