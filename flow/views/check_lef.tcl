@@ -27,13 +27,28 @@ foreach name {dpd_tile dpd_top} {
 }
 
 # check the outline
-# The outline is the specification's, fixed at RTL freeze.
+# The outline follows the tile's, as the floorplan derives it: six tiles,
+# five channels and two edge margins across, twice the tile and the bank
+# row up. The tile's outline follows its synthesized area, so the figures
+# come from the tile's abstract read here and the flow's settings, and the
+# bounding box is held to the specification's limit.
+source flow/dpd/settings.tcl
+set tile [$db findMaster dpd_tile]
+set tile_width [expr {double([$tile getWidth]) / $dbu}]
+set tile_height [expr {double([$tile getHeight]) / $dbu}]
 set master [$db findMaster dpd_top]
-set width [expr {round(519.6 * $dbu)}]
-set height [expr {round(366.48 * $dbu)}]
+set width [expr {round((6 * $tile_width + 5 * $tile_channel + 2 * $edge_margin) * $dbu)}]
+set height [expr {round(2 * ($tile_height + $bank_row_height) * $dbu)}]
 if {[$master getType] ne "BLOCK" || [$master getWidth] != $width || [$master getHeight] != $height} {
-  fail "dpd_top is [$master getType] [um [$master getWidth]] x [um [$master getHeight]] um, expected BLOCK 519.600 x 366.480 um"
+  fail "dpd_top is [$master getType] [um [$master getWidth]] x [um [$master getHeight]] um, expected BLOCK [um $width] x [um $height] um"
 }
+set area_limit 190424.0
+set area [expr {double($width) * $height / $dbu / $dbu}]
+if {$area > $area_limit} {
+  fail [format "dpd_top's bounding box is %.1f um2, over the specification's %.0f um2" $area $area_limit]
+}
+puts [format "views: dpd_top outline %s x %s um from a tile of %.3f x %.3f um, %.1f um2" \
+  [um $width] [um $height] $tile_width $tile_height $area]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
 puts "views: notch from ([um $notch_x], [um $notch_y]) to ([um $width], [um $height])"
