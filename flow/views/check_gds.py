@@ -32,13 +32,25 @@ for name, path in (("dpd_tile", args.tile), ("dpd_top", args.top)):
     layouts[name] = layout
 
 # look for shapes in the top's notch
-# The notch is the northeast quarter of the specification's outline. A
-# shape may end on its edges, so the search box is one database unit
-# smaller on every side. The die area marker (235/0) is the bounding box,
-# so it spans the notch by its definition and is only noted.
+# The notch is the northeast quarter of the die, whose outline follows the
+# tile's; the die is the top cell's one box on the die area marker layer
+# (235/0), where each tile has its own. A shape may end on the notch's
+# edges, so the search box is one database unit smaller on every side. The die area marker spans the notch by its
+# definition and is only noted.
 layout = layouts.get("dpd_top")
+die = None
 if layout is not None:
-    width, height = 519.6, 366.48
+    marker = layout.find_layer(235, 0)
+    boxes = []
+    if marker is not None:
+        for shape in layout.top_cell().shapes(marker).each():
+            boxes.append(shape.dbbox())
+    if len(boxes) != 1 or boxes[0].left != 0 or boxes[0].bottom != 0:
+        fail(f"the top's die area marker 235/0 holds {[str(b) for b in boxes]}, expected one box from (0, 0)")
+    else:
+        die = boxes[0]
+if die is not None:
+    width, height = die.right, die.top
     notch = db.DBox(width / 2, height / 2, width, height)
     search = notch.enlarged(-layout.dbu, -layout.dbu).to_itype(layout.dbu)
     top = layout.top_cell()
