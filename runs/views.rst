@@ -23,6 +23,38 @@ empty views folder ``make -j2 views`` took 7 min 34 s, two corner sessions
 of one thread side by side and then the third. A second run rebuilt
 nothing (7 s), and ``make views-check`` took 5 min 43 s.
 
+The third layout
+----------------
+
+The views of the third layout (the top's final database in ``build/dpd``,
+record ``dpd-closure-classes.rst``, and the signed-off tile in
+``build/tile``) were written and read back with the flow's stage rules held
+off, since that database was finished by scripts::
+
+  make -j3 views-files VIEWS_STAGES= VIEWS_DIR=build/views-3
+  make views-check VIEWS_STAGES= VIEWS_DIR=build/views-3
+
+``views-check`` passes, with the abstract and layout checks of commits
+4984c5b and the one after it: they take the outline from the tile's
+abstract and the notch from the die area marker, where they had the second
+layout's 519.6 x 366.48 um (the third layout's die is 517.008 x 366.48 um,
+its notch from x = 258.504 um). Before those commits the abstract check
+failed on the outline, the obstructed area and every pin on the notch's
+edges. Figures of the third layout's views:
+
+====== ============================== ==================================== ========================
+corner worst port arc difference, ps  clock insertion, rise then fall, ps  own timing, setup / hold
+====== ============================== ==================================== ========================
+SS     0.45 (``m_axis_tdata[33]``)    356.3 / 556.6, 390.5 / 612.6         +1.2 / +11.2 ps
+TT     0.29                           289.1 / 425.9, 302.6 / 454.6         +143.5 / +8.3 ps
+FF     0.19                           250.1 / 349.9, 255.6 / 368.4         +216.4 / +5.0 ps
+====== ============================== ==================================== ========================
+
+Every arc (setup and hold of 140 inputs, earliest and latest
+clock-to-output of 70 outputs) lies within 2 ps of the routed top, and the
+view's insertion equals the routed top's. The netlist sessions read the
+top's setup and hold within 0.7 ps of its sign-off.
+
 Views
 -----
 
