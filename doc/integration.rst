@@ -8,25 +8,35 @@ transmit datapath, which meets both streams on the two edges of that notch.
 This page gives what you need to place and connect the macro in the chip.
 
 Measured figures come from the sign-off of the top's second layout, unless a
-row names another run. That layout was built at commit 632fd67 from the 800 ps
-netlist of a1737ac and signed off with ``SIGNOFF_RECORD=1 make signoff`` in a
-fresh clone of 92e67ca (recorded at b4066b5 and deeedd9, report in
-``build/signoff/dpd/report.json``), on the tile laid out at 1067e8d. The
-macro is not signed off. The tile reads SIGNOFF PASS, but the top reads
-SIGNOFF OPEN, with setup, hold, slew, clock-pin slew, routing and IR drop open
-(README, section What is closed and what is open). Commit 666fbbb has since
-changed the tile and the hub, so that the hub registers the tiles' θ
-requests, and both levels will be laid out again. Every timing figure here is
-that of the second layout.
+section or row names another run. That layout was built at commit 632fd67 from
+the 800 ps netlist of a1737ac and signed off with
+``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of 92e67ca (recorded at
+b4066b5 and deeedd9, report in ``build/signoff/dpd/report.json``), on the tile
+laid out at 1067e8d. The macro is not signed off. The tile reads SIGNOFF PASS,
+but the top reads SIGNOFF OPEN, with setup, hold, slew, clock-pin slew,
+routing and IR drop open (README, section What is closed and what is open).
+Commit 666fbbb has since changed the tile and the hub, so that the hub
+registers the tiles' θ requests, and both levels were laid out again at commit
+b8dae35. The outline, the notch and its keep-outs, the pins, the supply
+straps, the bumps and the scan chains on this page are those of the third
+layout, in which the tile and the top were placed and routed at b8dae35 on the
+RTL of 666fbbb, with the signed-off tile. They were read from the top's final
+database (``build/dpd/6_final.odb``, DEF and GDS) and its abstract
+(``build/views-3/dpd_top.lef``). Every timing, power and IR figure here is
+still that of the second layout.
 
 Outline
 -------
 
-The origin is the die's southwest corner. The figures follow from
-``flow/dpd/floorplan.tcl``, which sizes the die from the tile (six tiles of
-75.6 um, five 12 um channels and two 3 um margins across, two tiles of
-138.24 um and two 45 um strips up), and they match the routed database and
-the locked limit in ``signoff/dpd.limits.toml``.
+The origin is the die's southwest corner. ``flow/dpd/floorplan.tcl`` sizes
+the die from the tile's outline: six tiles, five 12 um channels and two 3 um
+margins across, two tiles and two 45 um strips up. The outline is therefore
+not fixed, and it moves whenever the tile's outline moves. The figures below
+are those of the third layout, with a tile of 75.168 x 138.24 um
+(6 x 75.168 + 5 x 12 + 2 x 3 = 517.008 um, 2 x (138.24 + 45) = 366.48 um).
+They match the top's final database and its abstract, and they meet the
+specification's limit. The second layout's tile was 75.6 um wide, and its die
+519.6 x 366.48 um with a notch from x = 259.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +44,13 @@ the locked limit in ``signoff/dpd.limits.toml``.
    * - item
      - value
    * - bounding box
-     - 519.6 x 366.48 um, 190,423.0 um² (limit 190,424 um²)
+     - 517.008 x 366.48 um, 189,473.1 um² (limit 190,424 um²)
    * - notch, the northeast quarter
-     - 259.8 x 183.24 um, from x = 259.8 to 519.6 um and y = 183.24 to 366.48 um
+     - 258.504 x 183.24 um, from x = 258.504 to 517.008 um and y = 183.24 to 366.48 um
    * - inner corner of the notch
-     - (259.8, 183.24) um
+     - (258.504, 183.24) um
    * - area of the L
-     - 142,817.2 um²
+     - 142,104.8 um²
    * - orientations
      - R0, MX, MY or R180. ASAP7 has fins and gates in one direction only, so the macro cannot be turned by 90 degrees
 
@@ -48,8 +58,9 @@ Notch and keep-outs
 -------------------
 
 The notch belongs to the transmit datapath, and the macro puts nothing in it.
-The counts below were read from the second layout's final database, DEF and
-GDS with OpenROAD, a DEF reader and KLayout.
+The counts below were read from the third layout's final database, DEF and
+GDS with OpenROAD, a DEF reader and KLayout. A shape that only touches the
+notch's edges is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -57,35 +68,38 @@ GDS with OpenROAD, a DEF reader and KLayout.
    * - object
      - in the notch
    * - cells
-     - 0
+     - 0 of 1,453,863 instances
    * - signal wires
-     - 0 of 2,148,577 route points of the final DEF
+     - 0 of 1,790,116 route points of the final DEF, and no segment crosses it
    * - supply shapes
-     - 0
+     - 0 of 161,789
    * - pins
      - 0, the stream pins end on the notch's edges from inside the L
    * - GDS shapes on mask layers
-     - 0, besides two marker shapes: the die area (235/0, the whole bounding box) and a placement blockage (31/0, exactly the notch)
+     - 0, besides the die-area marker (235/0, the whole bounding box), in ``6_final.gds`` and in the GDS of the trial views (``build/views-3``)
 
 Inside its own database the macro keeps a placement blockage and a routing
 obstruction on every layer from M1 to M9 and Pad over the notch, so that its
 own placer and router stay out. These shapes must not reach the LEF view (see
 Hand-off views).
 
-The M9 straps stop 1 um short of the notch's south edge (at y = 182.24 um),
-and the last full-height pair ends at x = 257.8 um, 2 um west of its west
-edge. Over the L the macro uses every layer from M1 to M9 (signals on M2 to
-M7, supply on M1, M2 and M5 to M9), so no chip wire or cell may cross it.
+The M9 straps stop 1 um short of the notch's south edge (at y = 182.24 um).
+The last full-height pair ends at x = 254.6 um, 3.904 um west of its west
+edge. The next strap (VSS, x = 256.2 to 257.8 um) lies within 1 um of that
+edge, so it stops at y = 182.24 um as well. Over the L the macro uses every
+layer from M1 to M9 (signals on M2 to M7, supply on M1, M2 and M5 to M9), so
+no chip wire or cell may cross it.
 
 Pins
 ----
 
 Every signal pin is a 0.24 x 0.024 um rectangle that lies inside the L with
 one end on its edge. The pins on the notch's west edge are on M4 and reach
-from x = 259.56 to 259.8 um. Those on the notch's south edge are on M5 and
+from x = 258.264 to 258.504 um. Those on the notch's south edge are on M5 and
 reach from y = 183.0 to 183.24 um, and those on the die's south edge are on
-M5 from y = 0 to 0.24 um. Positions are pin centres in the second layout,
-placed by ``flow/dpd/pins.tcl``. Both stream buses run in bit order, bit 0
+M5 from y = 0 to 0.24 um. Positions are pin centres in the third layout,
+placed by ``flow/dpd/pins.tcl`` and read from its abstract, which agrees with
+the final database on every pin. Both stream buses run in bit order, bit 0
 nearest the inner corner.
 
 The budget is the input or output delay of the constraints
@@ -150,56 +164,56 @@ with 4 fF.
      - out
      - notch south
      - M5
-     - x = 260.80
+     - x = 259.50
      - output 450
      - output 4,000
    * - ``m_axis_tready``
      - in
      - notch south
      - M5
-     - x = 261.61
+     - x = 260.32
      - input 400
      - input 4,000
    * - ``m_axis_tlast``
      - out
      - notch south
      - M5
-     - x = 262.38
+     - x = 261.08
      - output 450
      - output 4,000
    * - ``m_axis_tuser``
      - out
      - notch south
      - M5
-     - x = 263.20
+     - x = 261.90
      - output 450
      - output 4,000
    * - ``m_axis_tdata[63:0]``
      - out
      - notch south
      - M5
-     - x = 264.01 (bit 0) to 314.41 (bit 63), 0.77 to 0.82 apart
+     - x = 262.72 (bit 0) to 313.12 (bit 63), 0.77 to 0.82 apart
      - output 450
      - output 4,000
    * - ``scan_en``
      - in
      - die south
      - M5
-     - x = 259.82
+     - x = 260.51
      - input 400, held at 0
      - input 4,000, held at 1
    * - ``scan_in[7:0]``
      - in
      - die south
      - M5
-     - x = 83.09 to 434.50, see Scan
+     - x = 80.70 to 433.31, see Scan
      - input 400
      - input 4,000
    * - ``scan_out[7:0]``
      - out
      - die south
      - M5
-     - x = 84.05 to 435.50, see Scan
+     - x = 81.71 to 434.32, see Scan
      - output 450
      - output 4,000
    * - ``VDD``, ``VSS``
@@ -377,9 +391,10 @@ layers (``flow/dpd/pdn.tcl``).
      - mesh, half of each layer covered
 
 The supply pins are the M9 straps, 81 of each rail, alternating VDD and VSS
-every 3.2 um. West of the notch they run the full height (y = 0 to 366.40 um),
-east of it they end at y = 182.24 um. The database also marks the ends of the
-M1, M2, M6 and M8 straps on the die's west edge as supply pins.
+every 3.2 um. In the third layout the 40 western straps of each rail run the
+full height (y = 0 to 366.40 um), and the 41 from x = 256.2 um eastward end
+at y = 182.24 um. The database also marks the ends of the M1, M2, M6 and M8
+straps on the die's west edge as supply pins.
 
 Bumps
 ~~~~~
@@ -398,7 +413,7 @@ this power density.
    * - pad
      - 16 um square
    * - grid
-     - 21 columns by 15 rows centred on the bounding box, the first bump (VDD) at (9.8, 8.24) um
+     - 21 columns by 15 rows centred on the bounding box, the first bump (VDD) at (8.504, 8.24) um in the third layout
    * - over the notch
      - none: every bump whose pad would reach into the notch is left out (88 places)
    * - bumps
@@ -406,11 +421,13 @@ this power density.
    * - feed
      - each bump feeds the M9 straps of its rail under its pad along their length, at points 4 um apart
    * - feed points
-     - 1,545 on VDD and 1,535 on VSS
+     - 1,565 on VDD and 1,530 on VSS in the third layout
 
 ``flow/dpd/bumps.tcl`` (run by ``make dpd-floorplan``) writes the bump list to
 ``build/dpd/reports/bumps.txt`` and the feed points to
-``signoff/dpd.power.toml``, which sign-off reads.
+``signoff/dpd.power.toml``, which sign-off reads. The drop and current
+figures below were measured on the second layout's grid, whose first bump
+stood at (9.8, 8.24) um with 1,545 and 1,535 feed points.
 
 Current
 ~~~~~~~
@@ -470,11 +487,11 @@ Scan
 
 Scan is full. Every flop is a scan flop (SDFH), and the macro has eight
 chains. Chain k enters on ``scan_in[k]``, threads its share of the top's
-7,262 flops (``flow/dpd/scan_stitch.tcl``, reported in
-``build/dpd/reports/scan_chains.txt``), continues through the 6,289 flops of
-tile k and leaves on ``scan_out[k]``, which the tile drives. Each stage shifts
-through the flop's inverting output, so a chain with an odd number of stages
-inverts.
+7,310 flops (``flow/dpd/scan_stitch.tcl``, reported in
+``build/dpd/reports/scan_chains.txt``), continues through the 6,285 flops of
+tile k and leaves on ``scan_out[k]``, which the tile drives. The chains and
+pins below are those of the third layout. Each stage shifts through the
+flop's inverting output, so a chain with an odd number of stages inverts.
 
 .. list-table::
    :header-rows: 1
@@ -487,60 +504,60 @@ inverts.
      - ``scan_out`` x (um)
      - channel of the south row
    * - 0
-     - 907
-     - 7,196
+     - 913
+     - 7,198
      - not inverting
-     - 83.09
-     - 84.05
+     - 80.70
+     - 81.71
      - T2 and T3
    * - 1
-     - 908
-     - 7,197
+     - 914
+     - 7,199
      - inverting
-     - 169.73
-     - 170.74
-     - T3 and T4
+     - 82.67
+     - 83.68
+     - T2 and T3
    * - 2
-     - 908
-     - 7,197
+     - 914
+     - 7,199
      - inverting
-     - 85.10
-     - 86.11
+     - 84.68
+     - 85.69
      - T2 and T3
    * - 3
-     - 908
-     - 7,197
+     - 914
+     - 7,199
      - inverting
-     - 171.70
-     - 172.70
-     - T3 and T4
+     - 86.70
+     - 87.71
+     - T2 and T3
    * - 4
-     - 907
-     - 7,196
+     - 913
+     - 7,198
      - not inverting
-     - 173.71
-     - 174.72
-     - T3 and T4
+     - 256.52
+     - 257.48
+     - T4 and T5
    * - 5
-     - 908
-     - 7,197
+     - 914
+     - 7,199
      - inverting
-     - 345.89
-     - 346.90
-     - T5 and T6
+     - 258.49
+     - 259.50
+     - T4 and T5
    * - 6
-     - 908
-     - 7,197
+     - 914
+     - 7,199
      - inverting
-     - 347.90
-     - 348.91
-     - T5 and T6
+     - 431.34
+     - 432.30
+     - T6 and T7
    * - 7
-     - 908
-     - 7,197
+     - 914
+     - 7,199
      - inverting
-     - 434.50
-     - 435.50
+     - 433.31
+     - 434.32
      - T6 and T7
 
 ``scan_en`` stands in the channel between T4 and T5. To shift, hold
@@ -550,19 +567,20 @@ every port. With ``scan_en`` at 0 the macro is in mode ``func``, which also
 times a capture cycle. No other test mode is constrained, and the project
 delivers no test patterns.
 
-``make scan-shift-dpd`` shifts 15,418 cycles through every chain of the final
-netlist, from a random and from an all-ones start. In the sign-off of the
-second layout all eight chains passed with the lengths and polarities above.
-Shift-mode setup slack is +5,417.8 ps at SS. Hold is -8.3 ps at FF, on the
-same paths as in ``func``.
+``make scan-shift-dpd`` shifts 15,422 cycles through every chain of the final
+netlist, from a random and from an all-ones start. On the third layout's
+final netlist (``make scan-shift-dpd DPD_NETLIST=build/dpd/6_final.v``) all
+eight chains passed with the lengths and polarities above. In the second
+layout's sign-off the shift-mode setup slack was +5,417.8 ps at SS, and hold
+was -8.3 ps at FF, on the same paths as in ``func``.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/views/``. No views of a
-signed-off layout exist yet, so every figure on this page still comes from
-the second layout's build folder and its sign-off. The views must contain the
-following.
+signed-off layout exist yet, so the figures on this page come from the
+layouts' own build folders and sign-off runs, as each section says. The
+views must contain the following.
 
 .. list-table::
    :header-rows: 1
@@ -570,9 +588,9 @@ following.
    * - view
      - content
    * - GDS
-     - ``dpd_top`` with the tile's and the standard cells' layouts merged, filler cells included, and no mask shape in the notch. The kit's SRAM models have no layout, so the ten SRAM cells (``fakeram_256x128``, ``fakeregfile_64x64``) are empty and must be filled with real layouts in the chip. The die-area marker (235/0) is the bounding box, not the L. The floorplan's placement blockage over the notch, which the second layout's ``6_final.gds`` carries on 31/0 (no layer of the kit), is left out.
+     - ``dpd_top`` with the tile's and the standard cells' layouts merged, filler cells included, and no mask shape in the notch. The kit's SRAM models have no layout, so the ten SRAM cells (``fakeram_256x128``, ``fakeregfile_64x64``) are empty and must be filled with real layouts in the chip. The die-area marker (235/0) is the bounding box, not the L. The floorplan's placement blockage over the notch, which the second layout's ``6_final.gds`` carries on 31/0 (no layer of the kit), is left out. The third layout's ``6_final.gds`` has no 31/0 shape.
    * - LEF
-     - ``MACRO dpd_top``, ``CLASS BLOCK``, ``SIZE 519.6 BY 366.48``, the 218 signal pins of the pin table with their layers and rectangles, VDD and VSS as the M9 straps, and obstructions over the L only, on M1 to M9. There must be no obstruction or pin in the notch.
+     - ``MACRO dpd_top``, ``CLASS BLOCK``, ``SIZE 517.008 BY 366.48`` (third layout), the 218 signal pins of the pin table with their layers and rectangles, VDD and VSS as the M9 straps, and obstructions over the L only, on M1 to M9. There must be no obstruction or pin in the notch.
    * - Liberty, SS, TT and FF
      - two libraries a corner for the cell ``dpd_top``, ``dpd_top_SS.lib`` for max paths and ``dpd_top_SS_early.lib`` for min paths (SS as an example). Both hold setup and hold arcs of every input against ``clk``, clock-to-output arcs of every output, the earliest and latest clock arrival as minimum and maximum clock-tree-path arcs of ``clk``, and pin capacitances. The late library gives the latest clock-to-output and the early library the earliest, so you must read both, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``. Each is written from the final database with its extracted parasitics read back, the tile's view of the same corner and the SRAMs' typical views, and it carries no derates. The writer gives no power data, so the power figures are those of this page.
    * - netlist
@@ -593,8 +611,9 @@ the chip must then open the notch to its placer itself. This has not been
 tried.
 
 The M9 straps, and with them the GDS and the LEF pins, begin 0.009 um below
-the die's south edge (y = -0.009 um) in the second layout. The views must be
-clipped to the outline, or you must allow for that overhang.
+the die's south edge (y = -0.009 um) in the second and third layouts, and
+the third layout's trial views (``build/views-3``) still carry it. The views
+must be clipped to the outline, or you must allow for that overhang.
 
 Estimates on typical-only SRAM views
 ------------------------------------

@@ -599,15 +599,23 @@ cut out for the transmit datapath. The SRAMs are placed unturned, mirrored or
 turned by 180 degrees only (R0, R180, MX, MY), because ASAP7 is a FinFET
 process whose fins and gates run in one direction.
 
-.. list-table:: Outline, fixed at RTL freeze
+The outline is a formula, not a fixed size. ``flow/tile/floorplan.tcl``
+sizes the tile from its synthesized cells, and ``flow/dpd/floorplan.tcl``
+computes the die from the tile's outline, so the die moves whenever the
+tile's outline moves. The figures below are those of the third layout, in
+which the tile and the top were placed and routed at commit b8dae35 on the
+RTL of 666fbbb. They are read from the signed-off tile's abstract and the
+top's floorplan report, and they match the top's final database.
+
+.. list-table:: Outline, third layout
    :header-rows: 1
 
    * - item
      - value
    * - tile outline
-     - 75.6 x 138.24 um (core 73.44 x 136.08 um) at 60% utilization, portrait, eight identical
+     - 75.168 x 138.24 um (core 73.008 x 136.08 um) at 60% utilization, portrait, eight identical
    * - bounding box
-     - 519.6 x 366.48 um, notch 259.8 x 183.24 um
+     - 517.008 x 366.48 um, notch 258.504 x 183.24 um from x = 258.504 um
    * - south row
      - T2 to T7, west to east, 12 um channels, 2.16 um above the die's south edge
    * - bank row
@@ -623,48 +631,58 @@ RTL freeze
 The RTL was frozen at commit b6fd616. One change followed it, at commit
 666fbbb: the hub registers the tiles' θ requests (see the direction network
 above), because the request path missed setup on the routed top. It removes
-four flops from the tile and adds 48 to the hub, so the outline stands. The
-outline is derived from the placed tile of the frozen RTL (run tile-place in the run table), whose standard cells
-without taps cover 6,002.3 um2 after placement and repair:
+four flops from the tile and adds 48 to the hub. The outline moved with the
+tile's cells. The second layout's tile was 75.6 um wide, on a die of
+519.6 x 366.48 um with a notch of 259.8 x 183.24 um. In the third layout
+``make tile-floorplan`` starts from 5,949.2 um2 of synthesized cells with their
+scan flops (its log line ``floorplan: cell area``), and the outline follows:
 
-* core area at 60% utilization: 6,002.3 / 0.60 = 10,003.8 um2;
-* core width at the portrait aspect of 1.871: sqrt(10,003.8 / 1.871) =
-  73.12 um, rounded up with the 1.08 um margins to whole sites and M5 tracks
-  (0.432 um): die width 75.6 um, core width 73.44 um;
-* core height: 10,003.8 / 73.44 = 136.22 um, to whole double rows (0.54 um):
-  136.08 um, die height 136.08 + 2 x 1.08 = 138.24 um; the placed cells fill
-  6,002.3 / (73.44 x 136.08) = 60.1% of the core;
+* core area at 60% utilization: 5,949.2 / 0.60 = 9,915.3 um2;
+* core width at the portrait aspect of 1.871: sqrt(9,915.3 / 1.871) =
+  72.80 um, rounded up with the 1.08 um margins to whole sites and M5 tracks
+  (0.432 um): die width 75.168 um, core width 73.008 um;
+* core height: 9,915.3 / 73.008 = 135.81 um, to whole double rows (0.54 um):
+  136.08 um, die height 136.08 + 2 x 1.08 = 138.24 um; the synthesized cells
+  fill 5,949.2 / (73.008 x 136.08) = 59.9% of the core;
 * die width: six tiles, five 12 um channels and two 3 um margins,
-  6 x 75.6 + 5 x 12 + 2 x 3 = 519.6 um;
+  6 x 75.168 + 5 x 12 + 2 x 3 = 517.008 um;
 * bank row: 45 um. With 30 um the top's first global-routing pass overflowed
   by 28,298 to 56,288 on the horizontal layers, all in the bank row, which is
   the only corridor below M6 between the hub and the western tiles and
   banks; with 45 um the same pass gave 6,018 and the router cleared it
   (``runs/dpd-route.rst``);
 * die height: two tiles, the 45 um bank row and a 45 um strip along the
-  north edge, 2 x (138.24 + 45) = 366.48 um (1.42:1, about 3:2);
-* notch: the northeast quarter, 519.6 / 2 x 366.48 / 2 = 259.8 x 183.24 um;
-* die area of the L: 519.6 x 366.48 - 259.8 x 183.24 = 190,423.0 - 47,605.8
-  = 142,817.2 um2.
+  north edge, 2 x (138.24 + 45) = 366.48 um (1.41:1, about 3:2);
+* notch: the northeast quarter, 517.008 / 2 x 366.48 / 2 = 258.504 x 183.24 um;
+* bounding box: 517.008 x 366.48 = 189,473.1 um2, within the specification's
+  limit of 190,424 um2;
+* die area of the L: 189,473.1 - 258.504 x 183.24 = 189,473.1 - 47,368.3
+  = 142,104.8 um2.
 
-The tile's floorplan was already sized this way; the top is built to this
-outline. The south row stands 2.16 um (four row pairs, 45 M4 tracks) above
+The tile is 10,391.2 um2 against the specification's limit of 10,451 um2.
+The south row stands 2.16 um (four row pairs, 45 M4 tracks) above
 the die's south edge, inside the same outline: each tile has its scan pins
 on its south edge, and with the row flush on the die edge the router had no
 room to leave them (18 M5 shorts in the first detailed route of the top).
+The placer puts each tile's pins on their tracks, which can shift a tile by a
+few nm, and a tile that then stands more than 12 um from its western
+neighbour is moved back by one M5 pitch (0.048 um). In the third layout
+(``make dpd-floorplan``, report ``floorplan.txt``) the south row starts at
+x = 3.024 um, the channel between T4 and T5 is 11.952 um and the other
+channels are 12 um.
 
 The width is six tiles, five 12 um channels and two 3 um margins
-(6 x 75.6 + 5 x 12 + 6 = 519.6 um). The height is two tiles and the bank row
-(2 x 138.24 + 45 = 321.5 um) with the spare 45 um as a strip along the north
-edge, so the box is 1.42:1 and the notch is the northeast quarter.
+(6 x 75.168 + 5 x 12 + 6 = 517.008 um). The height is two tiles and the bank
+row (2 x 138.24 + 45 = 321.5 um) with the spare 45 um as a strip along the
+north edge, so the box is 1.41:1 and the notch is the northeast quarter.
 The hub holds the capture
 buffers (16.72 x 84 um) and capture unit next to the ``s_axis_`` pins on the
 notch's west edge, the scheduler, basis generator and direction network at the
 inner corner, and back-substitution and the output in the bank row under the
 notch, next to the ``m_axis_`` pins on the notch's south edge. ``clk`` enters
 at the inner corner, and the scan pins are on the south edge. The centre of
-every tile lies within about 240 um of the inner corner (T7 is the farthest),
-so each hop of the direction network is one registered cycle.
+every tile lies within 245 um of the inner corner (T2 and T7, 245.0 um in the
+third layout), so each hop of the direction network is one registered cycle.
 
 Tiles route on M1 to M5 and carry their supply pins on M5. The top routes
 signals on M1 to M7 and carries the power mesh on M8 and M9. Static IR drop is

@@ -8,13 +8,13 @@ dpd,core_area_um2,190372
 dpd,die_area_um2,190423
 dpd,excepted_endpoints,0
 dpd,exceptions,2
-dpd,hold_slack_ns,-0.008254
+dpd,hold_slack_ns,0.005663
 dpd,period_ns,1
 dpd,power_mw,266.719
-dpd,setup_slack_ns,-0.065558
+dpd,setup_slack_ns,0.001156
 dpd,synth_cells,45476
 dpd,timed_endpoints,34134
-dpd,wire_length_um,675173
+dpd,wire_length_um,690974
 tile,bench_capture_cycles,11773
 tile,bench_cordic_iterations,16
 tile,bench_cycles,37117

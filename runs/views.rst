@@ -35,7 +35,7 @@ off, since that database was finished by scripts::
   make views-check VIEWS_STAGES= VIEWS_DIR=build/views-3
 
 ``views-check`` passes, with the abstract and layout checks of commits
-4984c5b and the one after it: they take the outline from the tile's
+4984c5b and 3e6c3f8: they take the outline from the tile's
 abstract and the notch from the die area marker, where they had the second
 layout's 519.6 x 366.48 um (the third layout's die is 517.008 x 366.48 um,
 its notch from x = 258.504 um). Before those commits the abstract check
