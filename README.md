@@ -43,7 +43,7 @@ SLVT and floorplan figures of the top come from the same final database.
 | clock-pin slew | at most 60 ps at TT | tile 16.5 ps; top 93.7 ps, 2 of 7,310 register clock pins over | sign-off, clocks |
 | port-register skew | within 50 ps of the mean | top 37.5 ps at SS | sign-off, clocks |
 | SLVT share of cells | at most 35% | 0% at both levels (no SLVT cell in either flow) | `make vt-share` on the signed-off netlists |
-| tile utilization | outline from 60% | 60.1% placed, 62.2% routed | `runs/tile-route.rst` |
+| tile utilization | outline from 60% | 59.9% of the core synthesized, 62.7% routed (6,185.8 of 9,934.9 um2) | tile floorplan log, tile sign-off |
 | plain channels between tiles | at most 12 um | 12 um | `make dpd-check-final` (checks on the final database pass) |
 | bit-slice registers on their sites | all, in the routed tile | 3,322 of 3,322, 0 off site | `make tile-check-slices` on the routed tile |
 | outline | tile at most 10,451 um2, top at most 190,424 um2 | tile 10,391; top 189,473 | sign-off, goals |
@@ -57,10 +57,11 @@ SLVT and floorplan figures of the top come from the same final database.
 The design is not signed off: the top's sign-off fails two classes by a
 small margin. The RTL was frozen at commit b6fd616; one change followed, at
 commit 666fbbb (the hub registers the tiles' θ requests, because that path
-missed setup on the routed top). The outline derived from the placed tile
-at 60% is in `doc/plan.rst` (tile 75.6 x 138.24 um, die 519.6 x 366.48 um
-with a 45 um bank row, notch 259.8 x 183.24 um, 142,817 um2 of L; the south
-row stands 2.16 um above the die edge inside it).
+missed setup on the routed top). The outline follows the tile's synthesized cells at 60% utilization and is
+derived in `doc/plan.rst`; in the third layout (commit `b8dae35`, RTL
+`666fbbb`) the tile is 75.168 x 138.24 um and the die 517.008 x 366.48 um
+with a 45 um bank row, notch 258.504 x 183.24 um, 142,105 um2 of L; the
+south row stands 2.16 um above the die edge inside it.
 
 CI (`make ci`) runs the model checks, lock, design, bench, coverage and
 mutants at both levels, the tile's flow through global placement with its
