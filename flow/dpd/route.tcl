@@ -53,20 +53,6 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
-
-# repair the slews that the reroute left
-# Repair ran on the routes from before its own buffers, moves and the
-# legalisation; rerouted, the third layout still had drivers over the limit
-# (an INVx1 after a hub lane register, 66 um to tile 3, 377.8 ps estimated)
-# that only the ECO stage's repair on extracted wires took up. One more
-# round on the rerouted nets, with the router following the changes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 150
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_slew.rpt
 check_placement -verbose
 global_connect
 
