@@ -477,6 +477,49 @@ Sign-off times the tiles by their views; flat timing reads their netlists.
 The two agree on the worst setup path (tile 1 into tile 2's link input:
 +1.2 and +3.6 ps at SS), and flat timing's hold is 4 ps better at FF.
 
+Trial of the fixes to global route
+----------------------------------
+
+A clone of commit c15e587 (every fix above) built the top from synthesis
+to global route on the signed-off tile's views (``make dpd-route
+DPD_TILE_VIEWS=build/tile-s6``, 8 threads, in a build folder of its own,
+with the placed tile's views in ``tile-s6/place``). It did not go further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - third layout
+     - trial
+   * - synthesis with the placed tile's view
+     - 45,511 cells, sha256 85ea5a3d...
+     - the same netlist
+   * - placement (ideal clocks)
+     - setup -57.3 ps, hold FF -42.9 ps
+     - setup -64.9 ps, hold FF -3.1 ps (placed tile's views)
+   * - tree
+     - 4 long tap wires left whole, 7 groups buffered
+     - the 4 tap wires split before the pads (clk_macro_8, 105.8 um over
+       macros, left), 5 groups buffered, one of them a single register;
+       tiles within -11.3 to +19.1 ps of their targets
+   * - tree repair
+     - 2,200 hold buffers, setup -39.7 ps estimated
+     - 2,062 hold buffers, setup -30.6 ps estimated
+   * - global route before repair
+     - setup -167.2, hold -68.7 ps
+     - setup -76.4, hold -44.5 ps, 0 overflow
+   * - global route after repair
+     - setup +4.6, hold +9.6 ps, 7 slew violators
+     - setup -61.3 ps (TNS -1,240.8 ps), hold +10.0 ps, 5 slew violators
+       (worst ``_43113_/Y`` 465.9 ps)
+
+The second slew round at global route (commit 055faba) found 42 slews and
+139 long wires and put in 160 buffers, with no setup repair after it, and
+still left 5 violators; it is taken out again (commit cfd3450). The setup
+loss at global route has not been traced to its paths yet; the trial's
+database is kept in the build folder for that. Global route took 61
+minutes with the round.
+
 Stage times of the third layout
 -------------------------------
 
