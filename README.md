@@ -82,7 +82,7 @@ the classes slack, electrical and routing (sign-off), flat timing in both
 modes at SS and FF, scan shift through all 8 chains and the floorplan
 checks; the hand-off views with their read-back, earliest clock-to-output
 included (`make views`, `make views-check`, `runs/views.rst`, run on the
-second layout); the slice report of the routed tile
+second and the third layout); the slice report of the routed tile
 (`runs/tile-slices.rst`); the integration notes (`doc/integration.rst`).
 
 Open:
