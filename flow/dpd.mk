@@ -71,6 +71,23 @@ dpd-check: $(DPD_DIR)/4_place.odb
 dpd-check-final: $(DPD_DIR)/6_final.odb
 	CHECK_DB=$< openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl
 
+# hold the floorplan and grid to the floorplan targets, as CI does
+# Standard cells are placed and the scan chains stitched only by placement,
+# so on the grid's database the check's items on them fail. Only those may
+# fail here, and dpd-check judges them on the placed top.
+DPD_FLOORPLAN_DB ?= $(DPD_DIR)/3_pdn.odb
+DPD_FLOORPLAN_LOG ?= $(DPD_DIR)/logs/check_floorplan.log
+DPD_PLACEMENT_ITEMS := placement: [0-9]+ of [0-9]+ cells placed|chain [0-7]: scan_out\[[0-7]\] back to no port through 0 top-level flops and 0 tile|chains: 0 of [0-9]+ scan flops on a chain
+.PHONY: dpd-check-floorplan
+dpd-check-floorplan: $(DPD_FLOORPLAN_DB)
+	@mkdir -p $(dir $(DPD_FLOORPLAN_LOG))
+	CHECK_DB=$< openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl 2>&1 | tee $(DPD_FLOORPLAN_LOG); \
+	  test $${PIPESTATUS[0]} -le 1
+	grep -Eq "^check_floorplan: (all checks passed|[0-9]+ checks failed)$$" $(DPD_FLOORPLAN_LOG)
+	@echo "dpd-check-floorplan: items on placed cells and scan chains are left to dpd-check after placement"
+	! grep -E "^  FAIL  " $(DPD_FLOORPLAN_LOG) | grep -Ev "^  FAIL  ($(DPD_PLACEMENT_ITEMS))$$"
+	@echo "dpd-check-floorplan: every item of the floorplan and grid passed"
+
 # synthesis with the tiles and SRAMs as black boxes
 # The tile comes from its Liberty view, as a hardened block, so its RTL
 # stays out of the file list.

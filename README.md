@@ -65,10 +65,20 @@ south row stands 2.16 um above the die edge inside it.
 
 CI (`make ci`) runs the model checks, lock, design, bench, coverage and
 mutants at both levels, the tile's flow through global placement with its
-checks, early sign-off of the placed tile and of the top's netlist, and the
-tile's floorplan and scan check; it passed on the landing of commit eff721e
-in 1,446 s. The top's floorplan check is not in CI, which would then run
-the top's synthesis, floorplan and grid as well, well over 20 minutes.
+checks, early sign-off of the placed tile and of the top's netlist, the
+tile's floorplan and scan check, and the top's floorplan check on its
+floorplan and power grid (`make dpd-check-floorplan` on
+`build/dpd/3_pdn.odb`). That check holds the macros, their orientation,
+the keep-outs, the empty notch, the channels, the pin sides and the routing
+layers to the targets. Standard cells are placed and the chains stitched
+only later, so the placed cells and the scan chains are judged by
+`make dpd-check` on the placed top, outside CI. The checks run side by side
+on at most 14 threads, and each writes its log to `build/ci-*.log`. A full
+`.ci/run` on a fresh clone of commit 89dbf4d with these CI scripts (as landed in the commit that added them) and an
+empty build folder passed all 9 checks in 1,266 s (21 minutes). The tile's
+flow, the top's synthesis and the top's floorplan and grid are the longest
+chain (394, 353 and 511 s). Other place-and-route jobs shared the machine
+during that run, so the time is an upper bound.
 
 Closed: the specification, interface and review table; the bit-exact model
 and schedule; the full RTL at full size; the testbench (eleven runs, all
