@@ -129,6 +129,49 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $changed cells added, resized or moved; [dict size $nets] nets to route again"
+
+# take the wires off the nets of their neighbours too
+# A new or resized cell can take the access point of a pin that abuts it,
+# and the router then stops on that pin (DRT-1231), on a net that did not
+# change: u_hub.phi[471]'s scan enable, beside a hold buffer, 45 minutes
+# into the fourth layout's repair step.
+set row_bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set bin [expr {[$box yMin] / 270}]} {$bin <= ([$box yMax] - 1) / 270} {incr bin} {
+    dict lappend row_bins $bin $inst
+  }
+}
+set neighbours 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+  for {set bin [expr {($y0 - 1) / 270}]} {$bin <= $y1 / 270} {incr bin} {
+    if {![dict exists $row_bins $bin]} continue
+    foreach other [dict get $row_bins $bin] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+      foreach term [$other getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: $neighbours nets of abutting cells to route again as well"
+write_db $out/${output}_edits.odb
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${output}_congestion.rpt
 
 # route the changed nets in detail
