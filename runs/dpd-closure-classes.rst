@@ -520,6 +520,71 @@ loss at global route has not been traced to its paths yet; the trial's
 database is kept in the build folder for that. Global route took 61
 minutes with the round.
 
+The fourth layout of the top
+----------------------------
+
+The fourth layout goes on from the trial's tree database: the same clone
+and build folder, the global route of commit 89dbf4d (without the second
+slew round), detailed routing, the ECO stage of commit 4566174, fill, final
+database and GDS (``make dpd-final DPD_TILE_VIEWS=build/tile-s6``), on the
+signed-off tile's views. Global route at 8 threads, detailed routing and
+the ECO stage at 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fourth layout
+   * - global route before repair
+     - setup -76.4 ps, hold -44.5 ps, 0 overflow (as in the trial)
+   * - global route after repair
+     - setup -44.9 ps (TNS -811.2 ps), hold +11.1 ps; 857 buffers for slew
+       and long wires, 5 for setup, 818 for hold; 45 minutes
+   * - detailed route
+     - 0 violations after 7 passes (16,489 after the first); 85 minutes
+   * - ECO clock step
+     - nothing to split (the tree had split the tap wires), the database
+       passed on unchanged
+   * - ECO repair step, before
+     - setup -50.0 ps SS, hold -12.5 ps SS and -29.2 ps FF
+       (``g_tile[2].u_tile/x_ext_q[7]``), 43 slew violators
+   * - ECO repair step, edits
+     - 1 clock buffer (``clk_macro_18``: 19 register clock pins over 50 ps
+       at SS, 19.7 um from their driver), 20 buffers and 8 resized cells for
+       slew, 9 resized cells for setup (worst -50.0 to +7.9 ps), 541 hold
+       buffers; 577 cells, 1,119 nets
+
+Global route lost the setup that its repair had won. Repair at global
+route reached +6.1 ps, on estimates of its own new wires. The hold buffers,
+legalisation and the incremental route then left -44.9 ps. A fresh global
+route of the repaired database (an analysis session of its own, 4 threads)
+read -23.8 ps at ``u_hub.phi[128]``: tile 6's ``dir_phi_out_band`` leaves
+the tile 425 ps after its clock pin, crosses about 270 ps of wire over four
+repeaters, and an AND3x1 then drives 17 loads at 223 ps of slew through
+two BUFx2. No setup repair follows the hold repair and the incremental
+route in ``flow/dpd/route.tcl``; one would change the layout, so the
+fourth layout keeps the script as it was and leaves that path to the ECO
+stage, which resized 9 cells on the extracted wires. The trial's -61.3 ps
+had the second slew round's 160 buffers on top of this.
+
+After the second run of the repair step (0 violations after 7 passes of
+its incremental route, 56 minutes), fill and the final database, the
+flow's own report (``make dpd-report DPD_REPORT_STAGE=6_final``, its own
+extraction) reads setup +6.9 ps SS, hold +15.3 ps SS and +0.8 ps FF in
+function mode, and shift setup +5,445.8 ps SS, with 51,261 cells. On the
+same final database and netlist ``make vt-share`` passes (0 SLVT cells of
+387,525), ``make scan-shift-dpd`` passes (8 chains, 1,459 s) and ``make
+dpd-check-final`` passes every floorplan check.
+
+The repair step's first run stopped 45 minutes into its incremental
+detailed route with DRT-1231: the scan-enable pin of
+``u_hub.phi[471]``, on a net that the step had not changed, had no access
+point once a hold buffer stood beside its flop. The step now takes the
+wires off every net of the cells that abut a changed cell as well (1,357
+nets more) and saves the edited database before routing
+(``5_3_eco_edits.odb``), so that a failed route can be studied or run
+again without the repair (commit 4566174).
+
 Stage times of the third layout
 -------------------------------
 

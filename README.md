@@ -74,8 +74,8 @@ layers to the targets. Standard cells are placed and the chains stitched
 only later, so the placed cells and the scan chains are judged by
 `make dpd-check` on the placed top, outside CI. The checks run side by side
 on at most 14 threads, and each writes its log to `build/ci-*.log`. A full
-`.ci/run` on a fresh clone of commit 89dbf4d with these CI scripts (as landed in the commit that added them) and an
-empty build folder passed all 9 checks in 1,266 s (21 minutes). The tile's
+`.ci/run` on a fresh clone of commit 89dbf4d with the CI scripts of
+commit 425d8ff and an empty build folder passed all 9 checks in 1,266 s (21 minutes). The tile's
 flow, the top's synthesis and the top's floorplan and grid are the longest
 chain (394, 353 and 511 s). Other place-and-route jobs shared the machine
 during that run, so the time is an upper bound.
