@@ -106,12 +106,12 @@ Open:
   the ECO stage buffers register clock pins over 50 ps at SS.
 - These fixes, the tree stage's split of long clock wires (before its pads),
   the M9 straps' extension to the die edge and the top's front end on the
-  placed tile's views (commits 5a7b2a5 to c15e587) have been tried only up
-  to global route, where the trial read setup -61.3 ps after repair (the
-  third layout +4.6 ps) with a second slew round that has since been taken
-  out again, because it left 5 slew violators and added 160 buffers with
-  no setup repair after them (`runs/dpd-closure-classes.rst`). They are the
-  next layout's, which a clean `make signoff` builds.
+  placed tile's views (commits 5a7b2a5 to c15e587) are in the fourth layout
+  of the top, built to its final database and GDS on the signed-off tile's
+  views (own report: setup +6.9 ps SS, hold +0.8 ps FF; vt-share, scan
+  shift and floorplan checks pass). Its sign-off has not reached a verdict
+  at this commit; the figures above are still the third layout's
+  (`runs/dpd-closure-classes.rst`).
 - A clean `make signoff` from an empty build folder has not been run, and
   release 1.0 is not declared. From the third layout's stage times (tile
   synthesis to placement 7 minutes, the rest of the tile to its views
