@@ -539,7 +539,7 @@ the ECO stage at 14.
      - setup -76.4 ps, hold -44.5 ps, 0 overflow (as in the trial)
    * - global route after repair
      - setup -44.9 ps (TNS -811.2 ps), hold +11.1 ps; 857 buffers for slew
-       and long wires, 5 for setup, 818 for hold; 45 minutes
+       and long wires, 5 for setup, 818 for hold; 53 minutes
    * - detailed route
      - 0 violations after 7 passes (16,489 after the first); 85 minutes
    * - ECO clock step
@@ -572,9 +572,21 @@ its incremental route, 56 minutes), fill and the final database, the
 flow's own report (``make dpd-report DPD_REPORT_STAGE=6_final``, its own
 extraction) reads setup +6.9 ps SS, hold +15.3 ps SS and +0.8 ps FF in
 function mode, and shift setup +5,445.8 ps SS, with 51,261 cells. On the
-same final database and netlist ``make vt-share`` passes (0 SLVT cells of
-387,525), ``make scan-shift-dpd`` passes (8 chains, 1,459 s) and ``make
-dpd-check-final`` passes every floorplan check.
+same final database and netlist ``make scan-shift-dpd`` passes (8 chains,
+1,459 s) and ``make dpd-check-final`` passes every floorplan check. On the
+sign-off run's netlists (``FLAT_TOP_RUN=build/signoff/dpd7
+FLAT_TILE_RUN=build/signoff/tile5``) ``make vt-share`` passes (0 SLVT
+cells of 383,669) and ``make flat-timing`` passes: func SS setup +3.2 ps,
+hold +16.8 ps; func FF setup +230.2 ps, hold +0.8 ps; shift SS +5,403.2 /
++16.8 ps, FF +5,655.4 / +0.8 ps. The third layout's flat timing read
++3.6 / +33.4 ps SS and +232.8 / +9.8 ps FF. The worst FF hold, in flat
+timing as in sign-off, is a top-level scan path,
+``u_coefficients.beat_data[9]`` into ``beat_data[33]``'s scan input.
+
+Stage times of the fourth layout, from the logs and file times: global
+route 53 minutes, detailed route 89, ECO clock step 1, extraction 1, ECO
+repair step 59 (its first run 55 until it stopped), fill, final database,
+reports and GDS 9, sign-off 97 at ``-j 13``, flat timing 8.
 
 The repair step's first run stopped 45 minutes into its incremental
 detailed route with DRT-1231: the scan-enable pin of
@@ -584,6 +596,66 @@ wires off every net of the cells that abut a changed cell as well (1,357
 nets more) and saves the edited database before routing
 (``5_3_eco_edits.odb``), so that a failed route can be studied or run
 again without the repair (commit 4566174).
+
+Sign-off of the fourth layout
+----------------------------
+
+``signoff run signoff/dpd.toml --out build/signoff/dpd7 -j 13 --record``
+on the fourth layout's final database and GDS, with the signed-off tile's
+views and ``signoff/pending`` empty, 97 minutes: SIGNOFF FAIL, 28 checks
+passed, electrical failed; record wrote the run's figures to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - third layout
+     - fourth layout
+   * - ir
+     - fail: VDD 2.0017% (12.6 mV on the rail under banks 1 and 3), VSS
+       1.701%
+     - pass: VDD 1.5802% (9.96 mV at ``g_bank[1]``), VSS 1.2789%
+   * - clocks
+     - fail: 2 of 7,310 register clock pins over 60 ps at TT (worst
+       93.7 ps); port skew 37.5 ps
+     - pass: worst 32.1 ps at TT, 0 pins over; port skew 44.5 ps SS,
+       36.8 ps TT, 32.1 ps FF (50 allowed)
+   * - slack, func SS
+     - +1.2 / +10.7 ps
+     - +6.9 ps (tile 7's ``dir_phi_out_band`` into ``u_hub.phi[133]``) /
+       +15.3 ps (bank 2 into tile 2's ``fac_rdata``)
+   * - slack, func TT and FF
+     - TT +143.7 / +8.6, FF +216.1 / +5.7 ps
+     - TT +200.7 / +7.8, FF +282.5 / +0.8 ps (the FF hold path is
+       ``u_coefficients.beat_data[9]`` into ``beat_data[33]``'s scan input)
+   * - slack, shift
+     - SS +5,447.2 / +10.7 ps
+     - SS +5,446.7 / +15.3, TT +5,600.7 / +7.8, FF +5,682.5 / +0.8 ps
+   * - electrical
+     - pass (worst slew 293.4 ps SS)
+     - fail: 2 pins over 320 ps at SS, ``place6966/A`` 378.4 ps and
+       ``_48223_/B2`` 340.4 ps; 1 at TT and FF (``place6966/A``)
+   * - routing, drc, lvs
+     - pass
+     - pass: 0 violations, 0 opens of 53,323 nets, 691,478 um of wire
+   * - power
+     - 265.7 mW
+     - 265.8 mW at SS on the workload run
+   * - goals
+     - die 189,473 um2
+     - die 189,473 um2 (190,424 allowed)
+
+The two slew misses are each the only load of a long two-pin net: a
+BUFx16f repeater (``wire11905``) on ``u_scheduler.beta[8]`` drives
+``place6966``, and the buffer ``place8414`` on ``fac_rdata[83]`` drives
+``_48223_``. Both were over before the ECO stage's repair (379.2 and
+341.7 ps in ``5_3_eco_repair_before_electrical.txt``) and repair_design on
+the extracted wires left them: it resizes drivers but does not cut a
+routed wire that a larger driver cannot carry. The fix is a repeater at
+the wire's free point nearest its middle, as the ECO's clock step puts on
+long clock wires; it is not yet written or laid out, and the class stands
+in ``signoff/pending``.
 
 Stage times of the third layout
 -------------------------------

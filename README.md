@@ -13,22 +13,22 @@ datapath.
 
 ![Routed top](runs/dpd_route.png)
 
-The picture is the routed top of the third layout, signal layers M2 to M7
+The picture is the routed top of the fourth layout, signal layers M2 to M7
 with the tiles and SRAMs as outlines (`flow/dpd/route_image.tcl` on its
 final database, run record `runs/dpd-closure-classes.rst`). The routed tile
 is `runs/tile_route.png`.
 
 ## Targets
 
-The figures are from the third layout of both levels: the tile at commit
-`b8dae35` (RTL `666fbbb`), signed off, SIGNOFF PASS; the top placed and
-routed at commit `b8dae35`, its ECO stage, fill and GDS by the scripts of
-commit `334e84f`, signed off by `signoff run signoff/dpd.toml` with the
-signed-off tile's views: SIGNOFF FAIL, 27 checks passed, ir, clocks and
-record failed. The record check failed on figures of the second layout
-left in `runs/signoff.csv` and was renewed after the run; ir and clocks
-stand in `signoff/pending` with their causes. The flat timing, scan shift,
-SLVT and floorplan figures of the top come from the same final database.
+The tile's figures are from its third layout at commit `b8dae35` (RTL
+`666fbbb`), signed off, SIGNOFF PASS. The top's are from its fourth layout:
+synthesis to the tree by the flow of commit `c15e587`, global route by
+that of `89dbf4d`, detailed route, the ECO stage, fill and GDS by that of
+`4566174`, on the signed-off tile's views, signed off by `signoff run
+signoff/dpd.toml --record` (run `dpd7`): SIGNOFF FAIL, 28 checks passed,
+electrical failed on 2 pins (`signoff/pending`). The flat timing, scan
+shift, SLVT and floorplan figures of the top come from the same final
+database and sign-off run.
 
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
@@ -36,26 +36,26 @@ SLVT and floorplan figures of the top come from the same final database.
 | factor loop, read to write | at most 40 cycles at N = 16 | 24 (N + 8) | pipeline, bank assertion |
 | setup, tile, routed | not negative | +16.1 ps (sign-off, worst of modes and corners) | `runs/dpd-closure-classes.rst` |
 | hold, tile, routed | not negative | +7.7 ps (sign-off) | same |
-| setup, top, routed | not negative | sign-off (tiles by their views): +1.2 ps SS func (tile 1 into tile 2's link input), +143.7 ps TT, +216.1 ps FF; shift +5,447.2 ps SS; flat timing: +3.6 ps SS func, +232.8 ps FF | same, `make flat-timing` |
-| hold, top, routed | not negative | sign-off: +10.7 ps SS, +8.6 ps TT, +5.7 ps FF (both modes); flat timing: +33.4 ps SS, +9.8 ps FF | same |
+| setup, top, routed | not negative | sign-off (tiles by their views): +6.9 ps SS func (tile 7 into `u_hub.phi`), +200.7 ps TT, +282.5 ps FF; shift +5,446.7 ps SS; flat timing: +3.2 ps SS func, +230.2 ps FF; shift +5,403.2 ps SS, +5,655.4 ps FF | same, `make flat-timing` |
+| hold, top, routed | not negative | sign-off: +15.3 ps SS, +7.8 ps TT, +0.8 ps FF (both modes); flat timing: +16.8 ps SS, +0.8 ps FF (both modes) | same |
 | top routing | no overflow, no violation | global route 0 overflow; detailed route and ECO 0 violations; sign-off routing and DRC pass | same |
-| static IR drop | 1% tile, 2% top | tile 0.32% VDD, 0.21% VSS; top 2.0017% VDD (missed by 0.0017 points), 1.701% VSS | sign-off, ir |
-| clock-pin slew | at most 60 ps at TT | tile 16.5 ps; top 93.7 ps, 2 of 7,310 register clock pins over | sign-off, clocks |
-| port-register skew | within 50 ps of the mean | top 37.5 ps at SS | sign-off, clocks |
+| static IR drop | 1% tile, 2% top | tile 0.32% VDD, 0.21% VSS; top 1.58% VDD, 1.28% VSS | sign-off, ir |
+| clock-pin slew | at most 60 ps at TT | tile 16.5 ps; top 32.1 ps, 0 of 7,310 register clock pins over | sign-off, clocks |
+| port-register skew | within 50 ps of the mean | top 44.5 ps at SS | sign-off, clocks |
 | SLVT share of cells | at most 35% | 0% at both levels (no SLVT cell in either flow) | `make vt-share` on the signed-off netlists |
 | tile utilization | outline from 60% | 59.9% of the core synthesized, 62.7% routed (6,185.8 of 9,934.9 um2) | tile floorplan log, tile sign-off |
 | plain channels between tiles | at most 12 um | 12 um | `make dpd-check-final` (checks on the final database pass) |
 | bit-slice registers on their sites | all, in the routed tile | 3,322 of 3,322, 0 off site | `make tile-check-slices` on the routed tile |
 | outline | tile at most 10,451 um2, top at most 190,424 um2 | tile 10,391; top 189,473 | sign-off, goals |
 | tile size | at most 72,000 cells (1.5 times the locked 48,000) | 39,754 synthesized (38,055 without buffers and ties) | tile sign-off, size |
-| top's own logic | at most 54,000 (1.5 times the locked 36,000) | 45,511 cells synthesized, 50,847 placed and routed | sign-off, size and placement |
-| power | | tile 22.11 mW; top 265.7 mW at SS on the workload run | sign-off, power |
-| sign-off | SIGNOFF PASS at both levels | tile: PASS; top: FAIL (ir by 0.0017 points, clocks on 2 pins, record) | `runs/dpd-closure-classes.rst`, `signoff/pending` |
+| top's own logic | at most 54,000 (1.5 times the locked 36,000) | 45,511 cells synthesized, 51,261 placed and routed | sign-off, size and placement |
+| power | | tile 22.11 mW; top 265.8 mW at SS on the workload run | sign-off, power |
+| sign-off | SIGNOFF PASS at both levels | tile: PASS; top: FAIL (electrical: 2 pins over the 320 ps slew limit, 378.4 and 340.4 ps at SS) | `runs/dpd-closure-classes.rst`, `signoff/pending` |
 
 ## What is closed and what is open
 
-The design is not signed off: the top's sign-off fails two classes by a
-small margin. The RTL was frozen at commit b6fd616; one change followed, at
+The design is not signed off: the top's sign-off fails one class, slew on
+two pins. The RTL was frozen at commit b6fd616; one change followed, at
 commit 666fbbb (the hub registers the tiles' θ requests, because that path
 missed setup on the routed top). The outline follows the tile's synthesized cells at 60% utilization and is
 derived in `doc/plan.rst`; in the third layout (commit `b8dae35`, RTL
@@ -87,31 +87,29 @@ its minimum length); the random-start reset check (`make reset-random`);
 coverage and mutants at both levels; the constraints of both levels in both
 modes; synthesis that repeats bit for bit (`runs/synth-repeat.rst`); the
 tile's views timed with their derates and the top's clock slew
-(`runs/timing-views.rst`); the tile's sign-off; on the top's third layout
-the classes slack, electrical and routing (sign-off), flat timing in both
-modes at SS and FF, scan shift through all 8 chains and the floorplan
-checks; the hand-off views with their read-back, earliest clock-to-output
+(`runs/timing-views.rst`); the tile's sign-off; on the top's fourth layout
+every sign-off class but electrical (slack, ir, clocks, routing, drc, lvs,
+power and goals among them), flat timing in both modes at SS and FF, scan
+shift through all 8 chains and the floorplan checks; the hand-off views with their read-back, earliest clock-to-output
 included (`make views`, `make views-check`, `runs/views.rst`, run on the
 second and the third layout); the slice report of the routed tile
 (`runs/tile-slices.rst`); the integration notes (`doc/integration.rst`).
 
 Open:
-- ir: 2.0017% on VDD against 2%, on one rail under banks 1 and 3 that the
-  core's straps did not reach (the SRAM grids' halo was larger than the
-  banks' keep-out); `flow/dpd/pdn.tcl` now sets the banks' grid halo to
-  their keep-out. The flow's own drop analysis read 1.55% on the same
-  database and does not find this spot.
-- clocks: 2 of 7,310 register clock pins over 60 ps at TT (93.7 and
-  66.8 ps); the tree stage now buffers port groups of one register, and
-  the ECO stage buffers register clock pins over 50 ps at SS.
-- These fixes, the tree stage's split of long clock wires (before its pads),
-  the M9 straps' extension to the die edge and the top's front end on the
-  placed tile's views (commits 5a7b2a5 to c15e587) are in the fourth layout
-  of the top, built to its final database and GDS on the signed-off tile's
-  views (own report: setup +6.9 ps SS, hold +0.8 ps FF; vt-share, scan
-  shift and floorplan checks pass). Its sign-off has not reached a verdict
-  at this commit; the figures above are still the third layout's
-  (`runs/dpd-closure-classes.rst`).
+- electrical: 2 pins over the 320 ps slew limit at SS (`place6966/A`
+  378.4 ps, `_48223_/B2` 340.4 ps), each the one load of a long routed
+  two-pin net that the ECO stage's repair_design does not cut. The fix, a
+  repeater at the wire's middle in the ECO stage, is not yet written or
+  laid out (`signoff/pending`, `runs/dpd-closure-classes.rst`).
+- Global route loses setup after its repair (+6.1 ps at the end of
+  repair_timing, -44.9 ps after the hold buffers and the incremental
+  route, on tile 7 and tile 6 into `u_hub.phi`), which the ECO stage then
+  recovers on the extracted wires; `flow/dpd/route.tcl` has no setup repair
+  after its reroute.
+- The fourth layout was built in steps, not by one `make signoff` from an
+  empty build folder; the flow at this commit builds it (same scripts).
+- `doc/integration.rst` still gives the second layout's timing, power and
+  drop tables.
 - A clean `make signoff` from an empty build folder has not been run, and
   release 1.0 is not declared. From the third layout's stage times (tile
   synthesis to placement 7 minutes, the rest of the tile to its views
