@@ -136,7 +136,7 @@ $(DPD_DIR)/5_route.odb: $(DPD_DIR)/5_1_grt.odb $(call content,flow/dpd/detail_ro
 ECO_OPENROAD = CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/eco.tcl
 $(DPD_DIR)/5_3_clock.odb: $(DPD_DIR)/5_route.odb $(call content,flow/dpd/eco.tcl flow/dpd/clock_buffers.tcl) $(DPD_SCRIPTS)
 	ECO_STEP=clock $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_clock.log; test $${PIPESTATUS[0]} -eq 0
-$(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl) $(DPD_SCRIPTS)
+$(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl flow/dpd/slow_wires.tcl) $(DPD_SCRIPTS)
 	EXTRACT_STAGE=5_3_clock CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/extract.tcl 2>&1 | tee $(DPD_DIR)/logs/5_3_extract.log; test $${PIPESTATUS[0]} -eq 0
 	ECO_STEP=repair $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 

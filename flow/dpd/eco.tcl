@@ -84,6 +84,8 @@ if {$step eq "clock"} {
   # for setup repair.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 5
+  source flow/dpd/slow_wires.tcl
+  split_slow_wires 300.0 40.0 eco_split
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   unset_case_analysis [get_ports scan_en]

@@ -98,8 +98,10 @@ second and the third layout); the slice report of the routed tile
 Open:
 - electrical: 2 pins over the 320 ps slew limit at SS (`place6966/A`
   378.4 ps, `_48223_/B2` 340.4 ps), each the one load of a long routed
-  two-pin net that the ECO stage's repair_design does not cut. The fix, a
-  repeater at the wire's middle in the ECO stage, is not yet written or
+  two-pin net that the ECO stage's repair_design does not cut. The ECO's
+  repair step now puts a repeater halfway along each load wire still over
+  300 ps (`flow/dpd/slow_wires.tcl`); tried on the fourth layout's
+  clock-step database it placed 6, both pins among them, but it is not yet
   laid out (`signoff/pending`, `runs/dpd-closure-classes.rst`).
 - Global route loses setup after its repair (+6.1 ps at the end of
   repair_timing, -44.9 ps after the hold buffers and the incremental
