@@ -652,10 +652,18 @@ BUFx16f repeater (``wire11905``) on ``u_scheduler.beta[8]`` drives
 ``_48223_``. Both were over before the ECO stage's repair (379.2 and
 341.7 ps in ``5_3_eco_repair_before_electrical.txt``) and repair_design on
 the extracted wires left them: it resizes drivers but does not cut a
-routed wire that a larger driver cannot carry. The fix is a repeater at
-the wire's free point nearest its middle, as the ECO's clock step puts on
-long clock wires; it is not yet written or laid out, and the class stands
-in ``signoff/pending``.
+routed wire that a larger driver cannot carry. On the ECO's own
+estimate after repair_design both read 320.0 ps, at the limit, and 378.4
+and 340.4 ps once routed and extracted again. The repair step now follows
+repair_design with ``split_slow_wires`` (``flow/dpd/slow_wires.tcl``): each
+input pin still over 300 ps whose driver stands more than 40 um away gets
+a BUFx12f at the free point nearest the middle of its way, as the clock
+step does for clock wires. Run on the fourth layout's clock-step database
+and extraction after repair_design (an analysis session of its own, 12 s),
+it found 9 pins over 300 ps and put repeaters on 6, ``place6966/A`` and
+``_48223_/B2`` among them; 2 stood within 40 um of their driver and one
+(``wire11710/A``, 56.3 um) had no free point on its way. It is not yet
+laid out, and the class stands in ``signoff/pending``.
 
 Stage times of the third layout
 -------------------------------
