@@ -109,7 +109,8 @@ Open:
   recovers on the extracted wires; `flow/dpd/route.tcl` has no setup repair
   after its reroute.
 - The fourth layout was built in steps, not by one `make signoff` from an
-  empty build folder; the flow at this commit builds it (same scripts).
+  empty build folder; the flow of commit 4566174 builds it, and commit
+  73af880 changes its ECO repair step.
 - `doc/integration.rst` still gives the second layout's timing, power and
   drop tables.
 - A clean `make signoff` from an empty build folder has not been run, and
