@@ -4,6 +4,9 @@
 # scripts, whatever the result of the others; the summary lists each part.
 # With SIGNOFF_RECORD=1 both levels' figures are written to runs/signoff.csv
 # (after a change that moves them), and the record check compares nothing.
+# With SIGNOFF_RELEASE=1 both levels are judged at the release bars
+# (signoff run --release), where nothing may stand open, so a clean run can
+# be the release run without a second sign-off of each level.
 # Parts that read different files run side by side: the two levels'
 # sign-off (the top reads the tile's views, not the tile's sign-off), the
 # scan and reset simulations beside them, and flat timing after both
@@ -38,8 +41,8 @@ verdict() {
   local name=$2
   local cores=$3
   local log=build/signoff/$name.log
-  echo "signoff.sh: signoff run $config -j $cores"
-  signoff run "$config" -j "$cores" ${SIGNOFF_RECORD:+--record} > "$log" 2>&1
+  echo "signoff.sh: signoff run $config -j $cores${SIGNOFF_RECORD:+ --record}${SIGNOFF_RELEASE:+ --release}"
+  signoff run "$config" -j "$cores" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} > "$log" 2>&1
   local line
   line=$(tail -n 1 "$log")
   case $line in
