@@ -598,7 +598,7 @@ nets more) and saves the edited database before routing
 again without the repair (commit 4566174).
 
 Sign-off of the fourth layout
-----------------------------
+-----------------------------
 
 ``signoff run signoff/dpd.toml --out build/signoff/dpd7 -j 13 --record``
 on the fourth layout's final database and GDS, with the signed-off tile's
@@ -664,6 +664,139 @@ it found 9 pins over 300 ps and put repeaters on 6, ``place6966/A`` and
 ``_48223_/B2`` among them; 2 stood within 40 um of their driver and one
 (``wire11710/A``, 56.3 um) had no free point on its way. It is not yet
 laid out, and the class stands in ``signoff/pending``.
+
+The final ECO of the fourth layout
+----------------------------------
+
+The ECO stage's repair step was run again on the fourth layout's
+clock-step database and extraction, with ``split_slow_wires`` of commit
+73af880 after repair_design (``make dpd-final`` in the trial's clone, 14
+threads, the ECO scripts of commit 73af880, the signed-off tile's views).
+A first run was cut by the end of a session in the first pass of its
+incremental route; the second ran from the clock-step database again and
+wrote the same edited database (``5_3_eco_edits.odb``, same size, same
+slow-wire lines in the log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the repair step
+     - what it did
+   * - before
+     - setup -50.0 ps SS, +204.0 ps FF; hold -12.5 ps SS, -29.2 ps FF;
+       43 slew violations
+   * - clock
+     - 1 buffer beside the 19 register clock pins of ``clk_macro_18``
+   * - repair_design
+     - 8 cells resized, 20 buffers in 37 nets
+   * - slow wires
+     - 9 input pins over 300 ps; repeaters (BUFx12f, halfway) on 6:
+       ``_48223_/B2`` (341.7 ps, 78.5 um from ``place8414``),
+       ``place6966/A`` (320.0 ps, 102.8 um from ``wire11905``),
+       ``place6954/A``, ``wire9611/A``, ``place5305/A``, ``place5375/A``;
+       2 left to repair (11.0 and 35.9 um from their drivers) and
+       ``wire11710/A`` with no free point on its way
+   * - setup, hold
+     - 9 cells resized (to +7.9 ps on the estimate), 541 hold buffers
+   * - legalisation and route
+     - 583 cells changed, 1,129 nets and 1,417 nets of abutting cells
+       rerouted; violations after each pass 6,844, 514, 205, 1, 0 (50 min)
+
+The step took 58 minutes, and fill, the final database, its reports and GDS
+9 more. The flow's own report of the final database (``make dpd-report
+DPD_REPORT_STAGE=6_final``) reads setup +6.0 ps SS, hold +16.4 ps SS and
++0.8 ps FF, shift setup +5,445.8 ps SS, 51,267 cells.
+
+Final sign-off of the fourth layout
+-----------------------------------
+
+``signoff run signoff/dpd.toml --out build/signoff/dpd8 -j 13 --record``
+on that final database and GDS, with the signed-off tile's views and
+``signoff/pending`` empty, 105 minutes (with the views, the scan check and
+flat timing beside it): **SIGNOFF PASS**, 29 checks passed, antenna,
+frozen, rebuilt, faults and record not applicable; record wrote the run's
+figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fourth layout (``dpd7``)
+     - after the final ECO (``dpd8``)
+   * - electrical
+     - fail: ``place6966/A`` 378.4 ps, ``_48223_/B2`` 340.4 ps at SS
+     - pass: 0 pins over 320 ps; worst ``_43077_/Y`` 315.3 ps SS (an
+       INVx1 on ``u_hub.dir_theta_in[87]``), ``_58947_/A1`` 277.7 ps TT
+       and 274.8 ps FF; worst capacitance 17.45 of 23.04 fF
+   * - slack, func SS
+     - +6.9 / +15.3 ps
+     - +6.0 ps (tile 7's ``dir_phi_out_band`` into ``u_hub.phi[133]``) /
+       +16.4 ps (bank 2 into tile 2's ``fac_rdata[23]``)
+   * - slack, func TT and FF
+     - TT +134.6 / +7.8, FF +202.6 / +0.8 ps
+     - TT +134.3 / +7.8, FF +202.5 / +0.8 ps; the worst setup at TT and FF
+       is tile 1's ``scan_out`` into ``scan_out[1]``, the worst FF hold
+       ``u_coefficients.beat_data[9]`` into ``beat_data[33]``'s scan input
+   * - slack, shift
+     - SS +5,446.7, TT +5,584.6, FF +5,652.6 / +15.3, +7.8, +0.8 ps
+     - SS +5,446.7, TT +5,584.3, FF +5,652.5 / +16.4, +7.8, +0.8 ps
+   * - ir
+     - VDD 1.5802%, VSS 1.2789%
+     - the same: VDD 1.5802% (9.96 mV at ``g_bank[1]``), VSS 1.2789%
+   * - clocks
+     - 32.1 ps TT, 0 of 7,310 over; port skew 44.5 ps SS
+     - the same: 32.1 ps TT, 0 of 7,310 over; port skew 44.5, 36.8 and
+       32.1 ps at SS, TT and FF
+   * - routing, drc, lvs
+     - pass, 691,478 um of wire
+     - pass: 0 violations, 0 opens of 53,329 nets, 691,055 um of wire
+   * - power, goals
+     - 265.8 mW, die 189,473 um2
+     - 265.8 mW, die 189,473 um2
+
+The figures of the fourth layout's table in the section before give the
+TT and FF setup of register endpoints only (+200.7 and +282.5 ps, and
++5,600.7 and +5,682.5 ps in shift). The run's worst, which counts the
+output paths, is the one in this table.
+
+Own checks on the same final database and sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+   * - flat timing
+     - ``make flat-timing FLAT_TOP_RUN=build/signoff/dpd8
+       FLAT_TILE_RUN=build/signoff/tile5`` (10 min)
+     - PASS: func SS +3.1 / +16.9 ps, FF +230.0 / +0.8 ps; shift SS
+       +5,403.1 / +16.9 ps, FF +5,655.4 / +0.8 ps. Worst SS setup
+       ``m_axis_tready`` into ``u_coefficients.sequence_number[7]``,
+       worst FF setup tile 1's ``theta_out[1]`` to ``scan_out[1]``,
+       worst hold the scan path of the sign-off
+   * - SLVT share
+     - ``make vt-share`` with the same runs
+     - PASS: 0 of 383,675 cells
+   * - scan shift
+     - ``tests/scan/scan_check.py dpd`` on ``build/tile/6_final.v`` and
+       ``build/dpd/6_final.v``, as ``make scan-shift-dpd`` runs it
+     - PASS: 8 chains, 1,593 s
+   * - floorplan and chains
+     - ``flow/check_floorplan.tcl`` on ``build/dpd/6_final.odb``, as
+       ``make dpd-check-final`` runs it
+     - PASS, every check
+   * - hand-off views
+     - ``make -j2 views-check VIEWS_STAGES= VIEWS_DIR=build/views``
+     - PASS (``runs/views.rst``, section The signed-off layout)
+
+Misses by class: none at either level. Weaknesses: the worst FF hold is
++0.8 ps, on a scan path inside the top, in sign-off and in flat timing
+alike; the worst slew at SS is 4.7 ps under the limit; the top was built
+in steps (synthesis to tree in the trial's build folder by the flow of
+c15e587, global route by that of 89dbf4d, detailed route by that of
+4566174, the ECO stage by that of 73af880), and a clean ``make signoff``
+from an empty build folder has not yet been run on these scripts.
 
 Stage times of the third layout
 -------------------------------

@@ -13,22 +13,26 @@ datapath.
 
 ![Routed top](runs/dpd_route.png)
 
-The picture is the routed top of the fourth layout, signal layers M2 to M7
+The picture is the routed top of the signed-off layout, signal layers M2 to M7
 with the tiles and SRAMs as outlines (`flow/dpd/route_image.tcl` on its
 final database, run record `runs/dpd-closure-classes.rst`). The routed tile
 is `runs/tile_route.png`.
 
 ## Targets
 
-The tile's figures are from its third layout at commit `b8dae35` (RTL
-`666fbbb`), signed off, SIGNOFF PASS. The top's are from its fourth layout:
-synthesis to the tree by the flow of commit `c15e587`, global route by
-that of `89dbf4d`, detailed route, the ECO stage, fill and GDS by that of
-`4566174`, on the signed-off tile's views, signed off by `signoff run
-signoff/dpd.toml --record` (run `dpd7`): SIGNOFF FAIL, 28 checks passed,
-electrical failed on 2 pins (`signoff/pending`). The flat timing, scan
-shift, SLVT and floorplan figures of the top come from the same final
-database and sign-off run.
+Both levels are signed off: `signoff` reads SIGNOFF PASS on each. The
+tile's figures are from its third layout at commit `b8dae35` (RTL
+`666fbbb`), sign-off run `tile5`. The top's are from its fourth layout as
+finished by the ECO stage of commit `73af880`: synthesis to the tree by the
+flow of commit `c15e587`, global route by that of `89dbf4d`, detailed route
+by that of `4566174`, the ECO stage, fill and GDS by that of `73af880`, on
+the signed-off tile's views, signed off by `signoff run signoff/dpd.toml
+--record` (run `dpd8`, figures in `runs/signoff.csv`). The flat timing,
+scan shift, SLVT, floorplan and view figures of the top come from the same
+final database and sign-off run (`runs/dpd-closure-classes.rst`, sections
+The final ECO of the fourth layout and Final sign-off of the fourth layout).
+They were built and signed off in steps; the clean release run has not yet
+been made.
 
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
@@ -36,8 +40,8 @@ database and sign-off run.
 | factor loop, read to write | at most 40 cycles at N = 16 | 24 (N + 8) | pipeline, bank assertion |
 | setup, tile, routed | not negative | +16.1 ps (sign-off, worst of modes and corners) | `runs/dpd-closure-classes.rst` |
 | hold, tile, routed | not negative | +7.7 ps (sign-off) | same |
-| setup, top, routed | not negative | sign-off (tiles by their views): +6.9 ps SS func (tile 7 into `u_hub.phi`), +200.7 ps TT, +282.5 ps FF; shift +5,446.7 ps SS; flat timing: +3.2 ps SS func, +230.2 ps FF; shift +5,403.2 ps SS, +5,655.4 ps FF | same, `make flat-timing` |
-| hold, top, routed | not negative | sign-off: +15.3 ps SS, +7.8 ps TT, +0.8 ps FF (both modes); flat timing: +16.8 ps SS, +0.8 ps FF (both modes) | same |
+| setup, top, routed | not negative | sign-off (tiles by their views): +6.0 ps SS func (tile 7 into `u_hub.phi`), +134.3 ps TT, +202.5 ps FF; shift +5,446.7 ps SS; flat timing: +3.1 ps SS func, +230.0 ps FF; shift +5,403.1 ps SS, +5,655.4 ps FF | same, `make flat-timing` |
+| hold, top, routed | not negative | sign-off: +16.4 ps SS, +7.8 ps TT, +0.8 ps FF (both modes); flat timing: +16.9 ps SS, +0.8 ps FF (both modes) | same |
 | top routing | no overflow, no violation | global route 0 overflow; detailed route and ECO 0 violations; sign-off routing and DRC pass | same |
 | static IR drop | 1% tile, 2% top | tile 0.32% VDD, 0.21% VSS; top 1.58% VDD, 1.28% VSS | sign-off, ir |
 | clock-pin slew | at most 60 ps at TT | tile 16.5 ps; top 32.1 ps, 0 of 7,310 register clock pins over | sign-off, clocks |
@@ -48,14 +52,16 @@ database and sign-off run.
 | bit-slice registers on their sites | all, in the routed tile | 3,322 of 3,322, 0 off site | `make tile-check-slices` on the routed tile |
 | outline | tile at most 10,451 um2, top at most 190,424 um2 | tile 10,391; top 189,473 | sign-off, goals |
 | tile size | at most 72,000 cells (1.5 times the locked 48,000) | 39,754 synthesized (38,055 without buffers and ties) | tile sign-off, size |
-| top's own logic | at most 54,000 (1.5 times the locked 36,000) | 45,511 cells synthesized, 51,261 placed and routed | sign-off, size and placement |
+| top's own logic | at most 54,000 (1.5 times the locked 36,000) | 45,493 cells synthesized, 51,267 placed and routed | sign-off, size and placement |
 | power | | tile 22.11 mW; top 265.8 mW at SS on the workload run | sign-off, power |
-| sign-off | SIGNOFF PASS at both levels | tile: PASS; top: FAIL (electrical: 2 pins over the 320 ps slew limit, 378.4 and 340.4 ps at SS) | `runs/dpd-closure-classes.rst`, `signoff/pending` |
+| slew and capacitance | at most 320 ps, 23.04 fF | top: worst slew 315.3 ps SS, 0 pins over; worst load 17.45 fF | sign-off, electrical |
+| sign-off | SIGNOFF PASS at both levels | tile: PASS (`tile5`); top: PASS, 29 checks passed (`dpd8`); `signoff/pending` is empty | `runs/dpd-closure-classes.rst` |
 
 ## What is closed and what is open
 
-The design is not signed off: the top's sign-off fails one class, slew on
-two pins. The RTL was frozen at commit b6fd616; one change followed, at
+Both levels read SIGNOFF PASS, on layouts built in steps; release 1.0,
+which needs a clean `make signoff` from an empty build folder, is not yet
+declared. The RTL was frozen at commit b6fd616; one change followed, at
 commit 666fbbb (the hub registers the tiles' θ requests, because that path
 missed setup on the routed top). The outline follows the tile's synthesized cells at 60% utilization and is
 derived in `doc/plan.rst`; in the third layout (commit `b8dae35`, RTL
@@ -87,41 +93,35 @@ its minimum length); the random-start reset check (`make reset-random`);
 coverage and mutants at both levels; the constraints of both levels in both
 modes; synthesis that repeats bit for bit (`runs/synth-repeat.rst`); the
 tile's views timed with their derates and the top's clock slew
-(`runs/timing-views.rst`); the tile's sign-off; on the top's fourth layout
-every sign-off class but electrical (slack, ir, clocks, routing, drc, lvs,
-power and goals among them), flat timing in both modes at SS and FF, scan
-shift through all 8 chains and the floorplan checks; the hand-off views with their read-back, earliest clock-to-output
-included (`make views`, `make views-check`, `runs/views.rst`, run on the
-second and the third layout); the slice report of the routed tile
+(`runs/timing-views.rst`); the tile's sign-off; the top's sign-off on its
+fourth layout as finished by the ECO stage of commit 73af880, every class
+(slack, electrical, ir, clocks, routing, drc, lvs, power and goals among
+them); flat timing in both modes at SS and FF, the SLVT share, scan shift
+through all 8 chains and the floorplan checks on the same layout; the
+hand-off views of both levels of the signed-off layout with their
+read-back, earliest clock-to-output included (`make views-check`,
+`runs/views.rst`, section The signed-off layout); the slice report of the routed tile
 (`runs/tile-slices.rst`); the integration notes (`doc/integration.rst`).
 
 Open:
-- electrical: 2 pins over the 320 ps slew limit at SS (`place6966/A`
-  378.4 ps, `_48223_/B2` 340.4 ps), each the one load of a long routed
-  two-pin net that the ECO stage's repair_design does not cut. The ECO's
-  repair step now puts a repeater halfway along each load wire still over
-  300 ps (`flow/dpd/slow_wires.tcl`); tried on the fourth layout's
-  clock-step database it placed 6, both pins among them, but it is not yet
-  laid out (`signoff/pending`, `runs/dpd-closure-classes.rst`).
+- Release 1.0: a clean `make -j2 signoff SIGNOFF_RELEASE=1` from an empty
+  build folder (the release bars at both levels) has not been run. The
+  signed-off layouts were built in steps: the top's synthesis to tree in a
+  trial's build folder by the flow of commit c15e587, its global route by
+  that of 89dbf4d, detailed route by that of 4566174 and the ECO stage by
+  that of 73af880, whose files are those of this commit. From the stage
+  times (tile to its views 66 minutes with the top's front end beside it,
+  the top's tree 16, global route 53, detailed route 89, the ECO stage 60,
+  fill and GDS 9, the top's sign-off 97 to 105 beside the tile's 38, flat
+  timing 10) the clean run takes about 400 minutes, most of a session.
+- The worst hold at FF is +0.8 ps (a scan path inside the top,
+  `u_coefficients.beat_data[9]` into `beat_data[33]`), and the worst slew at
+  SS 315.3 ps of 320: both pass with little margin.
 - Global route loses setup after its repair (+6.1 ps at the end of
   repair_timing, -44.9 ps after the hold buffers and the incremental
   route, on tile 7 and tile 6 into `u_hub.phi`), which the ECO stage then
   recovers on the extracted wires; `flow/dpd/route.tcl` has no setup repair
   after its reroute.
-- The fourth layout was built in steps, not by one `make signoff` from an
-  empty build folder; the flow of commit 4566174 builds it, and commit
-  73af880 changes its ECO repair step.
-- `doc/integration.rst` still gives the second layout's timing, power and
-  drop tables.
-- A clean `make signoff` from an empty build folder has not been run, and
-  release 1.0 is not declared. From the third layout's stage times (tile
-  synthesis to placement 7 minutes, the rest of the tile to its views
-  59 minutes with the top's front end, about 21 minutes, now beside it, the
-  top's tree 16 minutes, global route 49, detailed route 66, the ECO stage
-  about 59 when its clock step has nothing to split, fill and GDS 2, the
-  top's sign-off 87 beside the tile's 38, flat timing 7) it takes about six
-  hours, more than fits well inside a session. The stage times are in
-  `runs/dpd-closure-classes.rst`.
 - Each incremental detailed route of the ECO stage spends about 40 minutes
   in its first two passes, however few nets changed.
 - Mutant survivors are listed in `runs/mutants.rst`, with the tests that
@@ -149,7 +149,7 @@ the installed `signoff` command, which the project does not contain.
 | `make dpd-ir` | the flow's own static drop of a placed stage, fed from the bumps (`DPD_IR_STAGE`, default `4_place`) |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/`, and their read-back |
 | `make reset-random` | reset at its minimum length from randomized registers, seeds in the log |
-| `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks (`flow/signoff.sh`) |
+| `make -j2 signoff` | both levels to GDS (the top's front end beside the tile's tree and routing), `signoff` on each, and the project's own checks (`flow/signoff.sh`); `SIGNOFF_RELEASE=1` judges both levels at the release bars, `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make scan-shift-tile`, `make scan-shift-dpd`, `make reset-x` | scan shift through every chain, four-state reset run |
 | `make flat-timing`, `make vt-share` | flat timing across the hierarchy, SLVT share |
 | `signoff run signoff/dpd.toml --only bench --out build/signoff/bench` | the testbench under sign-off |
