@@ -7,23 +7,28 @@ SRAMs on an L-shaped outline. Its northeast quarter is left free for the
 transmit datapath, which meets both streams on the two edges of that notch.
 This page gives what you need to place and connect the macro in the chip.
 
-Measured figures come from the sign-off of the top's second layout, unless a
-section or row names another run. That layout was built at commit 632fd67 from
-the 800 ps netlist of a1737ac and signed off with
-``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of 92e67ca (recorded at
-b4066b5 and deeedd9, report in ``build/signoff/dpd/report.json``), on the tile
-laid out at 1067e8d. The macro is not signed off. The tile reads SIGNOFF PASS,
-but the top reads SIGNOFF OPEN, with setup, hold, slew, clock-pin slew,
-routing and IR drop open (README, section What is closed and what is open).
-Commit 666fbbb has since changed the tile and the hub, so that the hub
-registers the tiles' θ requests, and both levels were laid out again at commit
-b8dae35. The outline, the notch and its keep-outs, the pins, the supply
-straps, the bumps and the scan chains on this page are those of the third
-layout, in which the tile and the top were placed and routed at b8dae35 on the
-RTL of 666fbbb, with the signed-off tile. They were read from the top's final
-database (``build/dpd/6_final.odb``, DEF and GDS) and its abstract
-(``build/views-3/dpd_top.lef``). Every timing, power and IR figure here is
-still that of the second layout.
+Measured figures on this page are those of the top's fourth layout as
+finished by the ECO stage of commit 73af880, unless a section or row names
+another run. Synthesis, placement, the clock tree and global and detailed
+routing of that layout are those of the flow of commit 4566174 (synthesis
+to clock tree by that of c15e587 and global route by that of 89dbf4d, whose
+files are unchanged at 4566174), on the RTL of 666fbbb and the signed-off
+tile, which was laid out at b8dae35. Commit 73af880 changes only the ECO
+stage's repair step, which puts a repeater halfway along each long load wire
+still over 300 ps of slew. The top was signed off with
+``signoff run signoff/dpd.toml --out build/signoff/dpd8 -j 13 --record``
+(report ``build/signoff/dpd8/report.json``), and the tile with
+``signoff run signoff/tile.toml`` (report
+``build/signoff/tile5/report.json``). The outline, the pins, the straps and
+the scan chains were read from the top's final database
+(``build/dpd/6_final.odb``, DEF and GDS).
+
+Both levels read SIGNOFF PASS: the tile with every check passed, the top
+with 29 checks passed and antenna, frozen, rebuilt, faults and record not
+applicable. Both were built and signed off in steps, not by one clean
+``make signoff`` from an empty build folder, and release 1.0 is not yet
+declared (README, section What is closed and what is open). The hand-off
+views of this layout are in ``build/views/`` (section Hand-off views).
 
 Outline
 -------
@@ -32,10 +37,11 @@ The origin is the die's southwest corner. ``flow/dpd/floorplan.tcl`` sizes
 the die from the tile's outline: six tiles, five 12 um channels and two 3 um
 margins across, two tiles and two 45 um strips up. The outline is therefore
 not fixed, and it moves whenever the tile's outline moves. The figures below
-are those of the third layout, with a tile of 75.168 x 138.24 um
+are those of the fourth layout, whose tile is 75.168 x 138.24 um
 (6 x 75.168 + 5 x 12 + 2 x 3 = 517.008 um, 2 x (138.24 + 45) = 366.48 um).
-They match the top's final database and its abstract, and they meet the
-specification's limit. The second layout's tile was 75.6 um wide, and its die
+They match the top's final database and the die area that sign-off read,
+they are the same as in the third layout, and they meet the specification's
+limit. The second layout's tile was 75.6 um wide, and its die
 519.6 x 366.48 um with a notch from x = 259.8 um.
 
 .. list-table::
@@ -58,7 +64,7 @@ Notch and keep-outs
 -------------------
 
 The notch belongs to the transmit datapath, and the macro puts nothing in it.
-The counts below were read from the third layout's final database, DEF and
+The counts below were read from the fourth layout's final database, DEF and
 GDS with OpenROAD, a DEF reader and KLayout. A shape that only touches the
 notch's edges is not counted.
 
@@ -68,15 +74,15 @@ notch's edges is not counted.
    * - object
      - in the notch
    * - cells
-     - 0 of 1,453,863 instances
+     - 0 of 1,452,975 instances
    * - signal wires
-     - 0 of 1,790,116 route points of the final DEF, and no segment crosses it
+     - 0 of 1,803,890 route points of the final DEF, and no segment crosses it
    * - supply shapes
-     - 0 of 161,789
+     - 0 of 162,493
    * - pins
      - 0, the stream pins end on the notch's edges from inside the L
    * - GDS shapes on mask layers
-     - 0, besides the die-area marker (235/0, the whole bounding box), in ``6_final.gds`` and in the GDS of the trial views (``build/views-3``)
+     - 0 in ``6_final.gds``, besides the die-area marker (235/0, the whole bounding box)
 
 Inside its own database the macro keeps a placement blockage and a routing
 obstruction on every layer from M1 to M9 and Pad over the notch, so that its
@@ -97,9 +103,9 @@ Every signal pin is a 0.24 x 0.024 um rectangle that lies inside the L with
 one end on its edge. The pins on the notch's west edge are on M4 and reach
 from x = 258.264 to 258.504 um. Those on the notch's south edge are on M5 and
 reach from y = 183.0 to 183.24 um, and those on the die's south edge are on
-M5 from y = 0 to 0.24 um. Positions are pin centres in the third layout,
-placed by ``flow/dpd/pins.tcl`` and read from its abstract, which agrees with
-the final database on every pin. Both stream buses run in bit order, bit 0
+M5 from y = 0 to 0.24 um. Positions are pin centres in the fourth layout,
+placed by ``flow/dpd/pins.tcl`` and read from its final DEF. Every signal pin
+is where it was in the third layout. Both stream buses run in bit order, bit 0
 nearest the inner corner.
 
 The budget is the input or output delay of the constraints
@@ -234,10 +240,12 @@ lets your logic deliver the data up to 400 ps after that edge, and the macro
 uses the remaining 600 ps less the uncertainty. An output budget of 450 ps
 leaves your logic 450 ps from the pin to its register.
 
-The worst slack at each port group in sign-off, mode func, is below. For an
-output it is the slack of the port itself. For an input it is the worst slack
-of the registers whose worst path starts at that input. A blank means that
-the input is the worst start of no register.
+The worst slack at each port group in the final sign-off, mode
+func, is below (from the timer's table of endpoints in
+``build/signoff/dpd8/timing/func``). For an output it is the slack of the
+port itself. For an input it is the worst slack of the registers whose worst
+path starts at that input. A blank means that the input is the worst start of
+no register.
 
 .. list-table::
    :header-rows: 1
@@ -246,35 +254,35 @@ the input is the worst start of no register.
      - setup at SS (ps)
      - hold at FF (ps)
    * - ``s_axis_tdata``
-     - +215.6
-     - +17.6
+     - +260.8
+     - +9.7
    * - ``s_axis_tvalid``
      -
-     - +34.6
+     - +18.7
    * - ``s_axis_tuser``
-     - +237.1
-     -
+     - +299.8
+     - +27.5
    * - ``s_axis_tready``
-     - +198.9
-     - +61.6
+     - +218.4
+     - +65.9
    * - ``m_axis_tdata``
-     - +42.3
-     - +50.7
+     - +33.4
+     - +40.2
    * - ``m_axis_tvalid``
-     - +220.4
+     - +351.7
      - +53.1
    * - ``m_axis_tready``
-     - +17.8
-     - +33.4
+     - +46.7
+     - +15.4
    * - ``m_axis_tlast``, ``m_axis_tuser``
-     - +313.3, +294.7
-     - +79.9, +88.5
+     - +309.2, +298.0
+     - +78.9, +85.7
    * - ``rst_n``
-     - +287.9
-     - +28.8
+     - +335.5
+     - +18.0
    * - ``scan_in``, ``scan_out``
-     - +214.2, +27.0
-     - +21.5, +96.4
+     - +199.6, +17.4
+     - +17.2, +73.6
 
 Clocking
 --------
@@ -299,11 +307,13 @@ mode ``func`` and at most 100 MHz in the scan shift mode ``shift``.
    * - clock gates
      - ICG cells whose test enable is ``scan_en``
 
-The insertion delay is the mean clock arrival at the top's 7,262 registers,
+The insertion delay is the mean clock arrival at the top's 7,310 registers,
 counted from the ``clk`` pin. The port registers (233) lie close to it, which
-is what the budgets rely on.
+is what the budgets rely on. Sign-off allows a port register 50 ps from the
+mean, and the farthest, ``u_hub.theta[349]`` at every corner, is 44.5 ps
+late at SS.
 
-.. list-table:: Insertion delay, sign-off of the second layout
+.. list-table:: Insertion delay, final sign-off of the fourth layout (signoff run signoff/dpd.toml, report build/signoff/dpd8/report.json)
    :header-rows: 1
 
    * - corner
@@ -311,26 +321,25 @@ is what the budgets rely on.
      - port registers, farthest from the mean (ps)
      - reference register of the budgets
    * - SS, 0.63 V, 100 C
-     - 506.1
-     - 36.3
-     - ``u_backsub.update_step[15]``
+     - 489.5
+     - 44.5
+     - ``u_coefficients.beat_data[50]``
    * - TT
-     - 379.5
-     - 30.3
-     - ``u_scheduler.lookup_entry[246]``
+     - 367.0
+     - 36.8
+     - ``u_backsub.u_mac.u_lane_i.accumulator[12]``
    * - FF
-     - 307.8
-     - 26.9
-     - ``regressor_i[250]``
+     - 297.5
+     - 32.1
+     - ``u_hub.phi[91]``
 
 Balance your tree so that the macro's ``clk`` pin is clocked earlier than your
 registers on the two streams by the insertion delay of the corner. The
 Liberty views state the earliest and the latest clock arrival over every
 clocked pin, the tiles' registers included, as the minimum and maximum
 clock-tree-path arcs of ``clk``, and the mean lies between the two.
-The clock-pin slew is still open in this layout, with 59 of 7,262 register
-clock pins above 60 ps at TT (worst 163.5 ps, in port-register groups far
-from their tap buffer).
+No register clock pin is above the 60 ps limit at TT. The worst of the 7,310
+is 32.1 ps (``u_capture.beat_data[10]``).
 
 Reset
 -----
@@ -391,10 +400,11 @@ layers (``flow/dpd/pdn.tcl``).
      - mesh, half of each layer covered
 
 The supply pins are the M9 straps, 81 of each rail, alternating VDD and VSS
-every 3.2 um. In the third layout the 40 western straps of each rail run the
-full height (y = 0 to 366.40 um), and the 41 from x = 256.2 um eastward end
-at y = 182.24 um. The database also marks the ends of the M1, M2, M6 and M8
-straps on the die's west edge as supply pins.
+every 3.2 um. In the fourth layout the 40 western straps of each rail run
+the full height (y = 0 to 366.48 um), and the 41 from x = 256.2 um eastward
+end at y = 182.24 um. The database also marks as supply pins the ends of the
+M1, M2, M6 and M8 straps on the die's west edge, and the last 0.04 um of
+every M9 strap at the die's south and north edges.
 
 Bumps
 ~~~~~
@@ -413,7 +423,7 @@ this power density.
    * - pad
      - 16 um square
    * - grid
-     - 21 columns by 15 rows centred on the bounding box, the first bump (VDD) at (8.504, 8.24) um in the third layout
+     - 21 columns by 15 rows centred on the bounding box, the first bump (VDD) at (8.504, 8.24) um
    * - over the notch
      - none: every bump whose pad would reach into the notch is left out (88 places)
    * - bumps
@@ -421,20 +431,23 @@ this power density.
    * - feed
      - each bump feeds the M9 straps of its rail under its pad along their length, at points 4 um apart
    * - feed points
-     - 1,565 on VDD and 1,530 on VSS in the third layout
+     - 1,565 on VDD and 1,530 on VSS
 
 ``flow/dpd/bumps.tcl`` (run by ``make dpd-floorplan``) writes the bump list to
 ``build/dpd/reports/bumps.txt`` and the feed points to
-``signoff/dpd.power.toml``, which sign-off reads. The drop and current
-figures below were measured on the second layout's grid, whose first bump
-stood at (9.8, 8.24) um with 1,545 and 1,535 feed points.
+``signoff/dpd.power.toml``, which sign-off reads. The bumps of the fourth
+layout are those of the third. The drop and current figures below come from
+the final sign-off of the fourth layout (report ``build/signoff/dpd8/report.json``),
+which fed the grid at these 1,565 and 1,530 points.
 
 Current
 ~~~~~~~
 
-Sign-off's power check gives 266.7 mW at SS (0.63 V, 100 C) in the bench run
-``workload`` at 1.0 GHz, with activity from a run without cell delays, so
-glitch power is left out. Each rail carries 423 mA, about 3.7 mA a bump.
+The power check of the final sign-off gives 265.8 mW at SS (0.63 V,
+100 C) in the bench run ``workload`` at 1.0 GHz, with activity from a run
+without cell delays, so glitch power is left out. At 0.63 V each rail
+carries 422 mA, about 3.7 mA a bump. The parts below are summed from
+the check's table of instances.
 
 .. list-table::
    :header-rows: 1
@@ -442,18 +455,18 @@ glitch power is left out. Each rail carries 423 mA, about 3.7 mA a bump.
    * - part
      - power (mW)
      - current per rail (mA)
-   * - eight tiles, 22.25 mW each (the tile's own sign-off run)
-     - 178.0
-     - 282.5
+   * - eight tiles, 22.11 mW each (the tile's own sign-off, report ``build/signoff/tile5/report.json``)
+     - 176.9
+     - 280.8
    * - ten SRAMs: their Liberty views give 50.2 mW, and the specification's 3 mW a capture buffer and 1.5 mW a factor bank add 18.0 mW
      - 68.2
-     - 108.3
+     - 108.2
    * - the top's own cells
-     - 20.5
-     - 32.5
+     - 20.7
+     - 32.9
    * - total
-     - 266.7
-     - 423.4
+     - 265.8
+     - 421.9
 
 Drop budget
 ~~~~~~~~~~~
@@ -472,15 +485,14 @@ the chip's own bump connection is yours.
    * - top, from the bumps to the tiles' and SRAMs' pins and the top's cells
      - 2%
      - 12.6 mV
-     - 6.80% on VDD (42.9 mV) and 6.93% on VSS (43.6 mV), both at tile 7, open
+     - 1.58% on VDD (9.96 mV, at bank 1) and 1.28% on VSS (8.06 mV, at the buffer ``place8123`` at (367.6, 141.5) um), passes (final sign-off of the fourth layout, report ``build/signoff/dpd8/report.json``)
    * - each tile, from its M5 supply pins to its cells
      - 1%
      - 6.3 mV
-     - 0.18% on VDD and 0.23% on VSS (tile sign-off, passes)
+     - 0.32% on VDD (2.04 mV) and 0.21% on VSS (1.31 mV), passes (the tile's sign-off, report ``build/signoff/tile5/report.json``)
 
-The top's drop is more than three times its share in the second layout. The
-grid over the tiles and banks needs wider or denser straps, and that repair
-has not been made yet.
+Both levels are within their shares. Added, their worst drops come to 1.90% on
+VDD and 1.49% on VSS, within the 3%.
 
 Scan
 ----
@@ -490,8 +502,9 @@ chains. Chain k enters on ``scan_in[k]``, threads its share of the top's
 7,310 flops (``flow/dpd/scan_stitch.tcl``, reported in
 ``build/dpd/reports/scan_chains.txt``), continues through the 6,285 flops of
 tile k and leaves on ``scan_out[k]``, which the tile drives. The chains and
-pins below are those of the third layout. Each stage shifts through the
-flop's inverting output, so a chain with an odd number of stages inverts.
+pins below are those of the fourth layout, the same as in the third. Each
+stage shifts through the flop's inverting output, so a chain with an odd
+number of stages inverts.
 
 .. list-table::
    :header-rows: 1
@@ -568,19 +581,25 @@ times a capture cycle. No other test mode is constrained, and the project
 delivers no test patterns.
 
 ``make scan-shift-dpd`` shifts 15,422 cycles through every chain of the final
-netlist, from a random and from an all-ones start. On the third layout's
-final netlist (``make scan-shift-dpd DPD_NETLIST=build/dpd/6_final.v``) all
-eight chains passed with the lengths and polarities above. In the second
-layout's sign-off the shift-mode setup slack was +5,417.8 ps at SS, and hold
-was -8.3 ps at FF, on the same paths as in ``func``.
+netlist, from a random and from an all-ones start. On the final netlist of
+the fourth layout (``tests/scan/scan_check.py``, as ``make scan-shift-dpd``
+runs it, on ``build/dpd/6_final.v``, 1,593 s) all eight chains passed with
+the lengths and polarities above. In the final sign-off the shift-mode
+setup slack is +5,446.7 ps at SS and the
+hold slack +0.8 ps at FF. The hold path is the one of ``func`` at FF, from
+``u_coefficients.beat_data[9]`` into the scan input of
+``u_coefficients.beat_data[33]``.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/views/``. No views of a
-signed-off layout exist yet, so the figures on this page come from the
-layouts' own build folders and sign-off runs, as each section says. The
-views must contain the following.
+``make views`` writes the hand-off views into ``build/views/``. The views of
+the signed-off layout were written from the top's final database and the
+signed-off tile with the flow's stage rules held off
+(``make -j2 views-check VIEWS_STAGES= VIEWS_DIR=build/views``), and every
+read-back passes (run record ``runs/views.rst``, section The signed-off
+layout). Every port arc of the top's Liberty lies within 0.5 ps of the
+routed top, at each corner. The views contain the following.
 
 .. list-table::
    :header-rows: 1
@@ -588,15 +607,15 @@ views must contain the following.
    * - view
      - content
    * - GDS
-     - ``dpd_top`` with the tile's and the standard cells' layouts merged, filler cells included, and no mask shape in the notch. The kit's SRAM models have no layout, so the ten SRAM cells (``fakeram_256x128``, ``fakeregfile_64x64``) are empty and must be filled with real layouts in the chip. The die-area marker (235/0) is the bounding box, not the L. The floorplan's placement blockage over the notch, which the second layout's ``6_final.gds`` carries on 31/0 (no layer of the kit), is left out. The third layout's ``6_final.gds`` has no 31/0 shape.
+     - ``dpd_top`` with the tile's and the standard cells' layouts merged, filler cells included, and no mask shape in the notch. The kit's SRAM models have no layout, so the ten SRAM cells (``fakeram_256x128``, ``fakeregfile_64x64``) are empty and must be filled with real layouts in the chip. The die-area marker (235/0) is the bounding box, not the L. The floorplan's placement blockage over the notch is left out. The second layout's ``6_final.gds`` carried it on 31/0 (no layer of the kit), and the fourth layout's ``6_final.gds`` has no 31/0 shape.
    * - LEF
-     - ``MACRO dpd_top``, ``CLASS BLOCK``, ``SIZE 517.008 BY 366.48`` (third layout), the 218 signal pins of the pin table with their layers and rectangles, VDD and VSS as the M9 straps, and obstructions over the L only, on M1 to M9. There must be no obstruction or pin in the notch.
+     - ``MACRO dpd_top``, ``CLASS BLOCK``, ``SIZE 517.008 BY 366.480``, the 218 signal pins of the pin table with their layers and rectangles, VDD and VSS as the M9 straps (202 shapes each, the 0.04 um end pieces included), and 28 obstruction shapes over the L only, on M1 to M9. The abstract check finds none of its 650 shapes in the notch.
    * - Liberty, SS, TT and FF
      - two libraries a corner for the cell ``dpd_top``, ``dpd_top_SS.lib`` for max paths and ``dpd_top_SS_early.lib`` for min paths (SS as an example). Both hold setup and hold arcs of every input against ``clk``, clock-to-output arcs of every output, the earliest and latest clock arrival as minimum and maximum clock-tree-path arcs of ``clk``, and pin capacitances. The late library gives the latest clock-to-output and the early library the earliest, so you must read both, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``. Each is written from the final database with its extracted parasitics read back, the tile's view of the same corner and the SRAMs' typical views, and it carries no derates. The writer gives no power data, so the power figures are those of this page.
    * - netlist
      - the routed netlist of ``dpd_top`` with its eight ``dpd_tile`` and ten SRAM instances, and the tile's own routed netlist. Filler cells are physical only (the flow's ``6_final.v`` holds about 1.4 million of them) and need not be in it.
    * - SPEF, one a corner
-     - the extracted top-level nets of the final database. The tiles' nets are in the tile's own SPEF. The kit has one set of extraction rules, so every corner's SPEF is the same extraction (sign-off reads 122.4 pF of wire at SS, TT and FF).
+     - the extracted top-level nets of the final database. The tiles' nets are in the tile's own SPEF. The kit has one set of extraction rules, so every corner's SPEF is the same extraction (the final sign-off reads 120.8 pF of wire at SS, TT and FF).
    * - SDC, one a mode
      - ``func`` and ``shift``, with the clock, uncertainty, derates, drivers, loads and budgets of this page. The repository's constraints ask the sign-off tool's SDC procedure ``at_mean_arrival`` at run time for the register nearest the mean clock arrival, so the hand-off SDC must name a reference register itself in order to read without that tool (sign-off chose the three of the Clocking table, one a corner).
 
@@ -610,10 +629,13 @@ placer that blocks a macro's whole ``SIZE`` keeps cells out of the notch, and
 the chip must then open the notch to its placer itself. This has not been
 tried.
 
-The M9 straps, and with them the GDS and the LEF pins, begin 0.009 um below
-the die's south edge (y = -0.009 um) in the second and third layouts, and
-the third layout's trial views (``build/views-3``) still carry it. The views
-must be clipped to the outline, or you must allow for that overhang.
+In the second and third layouts the M9 straps, and with them the GDS and the
+LEF pins, began 0.009 um below the die's south edge (y = -0.009 um), and the
+third layout's trial views (``build/views-3``) carry that overhang. Those
+views must be clipped to the outline, or you must allow for it. In the fourth
+layout the M9 straps end on the die's edges (y = 0 and 366.48 um) in the
+final DEF and in ``6_final.gds``, whose shapes all lie within the bounding
+box.
 
 Estimates on typical-only SRAM views
 ------------------------------------
@@ -622,14 +644,15 @@ Estimates on typical-only SRAM views
 banks) have typical Liberty views only. The flow uses them at every corner
 with a 10% derate. The following figures rest on them and are estimates:
 
-- Setup and hold at SS and FF of every path into or out of an SRAM, among
-  them bank 2 into the back-substitution multiply-accumulate (-14.0 ps at
-  SS), and the banks' minimum period.
+- Setup and hold at SS and FF of every path into or out of an SRAM, and the
+  banks' minimum period. In the final sign-off the worst of them
+  are bank 7 into the back-substitution multiply-accumulate (setup +88.9 ps
+  at SS), bank 2 into tile 2 (hold +16.4 ps at SS, the macro's worst hold at
+  SS) and the capture unit into capture buffer 1 (hold +10.3 ps at FF).
 - The clock arrival at the SRAMs' clock pins, by which their clock taps were
   placed.
-- The SRAMs' 68.2 mW of the 266.7 mW, a quarter of the current per rail, and
-  with it the static IR drop of both rails, worst at the tiles' and banks'
-  nodes.
+- The SRAMs' 68.2 mW of the 265.8 mW, a quarter of the current per rail, and
+  with it the static IR drop of both rails, worst on VDD at bank 1.
 
-The worst port paths start or end at flops, and the insertion delay counts
-flops only, so neither rests on these views.
+The worst port paths start or end at flops or at a tile's pins, and the
+insertion delay counts flops only, so neither rests on these views.

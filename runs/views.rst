@@ -55,6 +55,45 @@ clock-to-output of 70 outputs) lies within 2 ps of the routed top, and the
 view's insertion equals the routed top's. The netlist sessions read the
 top's setup and hold within 0.7 ps of its sign-off.
 
+The signed-off layout
+---------------------
+
+The views of the signed-off layout (the top's fourth layout as finished by
+the ECO stage of commit 73af880, final database in ``build/dpd``, sign-off
+run ``dpd8``, and the signed-off tile in ``build/tile``, run ``tile5``) were
+written and read back in one command, with the flow's stage rules held off
+since the top was built in steps::
+
+  make -j2 views-check VIEWS_STAGES= VIEWS_DIR=build/views
+
+It took about 20 minutes beside the top's sign-off and passed: the abstract
+check (220 pins, 28 obstruction shapes, 0 of 650 shapes in the notch, 202
+M9 shapes on each rail), the layout check (0 shapes in the notch besides
+the die-area marker, bounding box 517.008 x 366.48 um) and the timing
+check. Figures:
+
+====== ============================== ==================================== ========================
+corner worst port arc difference, ps  clock insertion, rise then fall, ps  own timing, setup / hold
+====== ============================== ==================================== ========================
+SS     0.44 (``m_axis_tlast``)        414.6 / 604.7, 463.0 / 659.5         +6.0 / +16.4 ps
+TT     0.28 (``m_axis_tlast``)        320.0 / 470.5, 342.5 / 504.6         +134.4 / +7.8 ps
+FF     0.19 (``m_axis_tlast``)        258.9 / 392.3, 267.7 / 417.9         +202.5 / +0.8 ps
+====== ============================== ==================================== ========================
+
+Every arc (setup and hold of 140 inputs, of which one has no path, and the
+earliest and latest clock-to-output of 70 outputs, of which six have none)
+lies within 0.5 ps of the routed top, and the view's insertion equals the
+routed top's. The routed top here is OpenSTA on the session's own
+extraction without derates, the same as the view. The netlist sessions,
+which read the view's SPEF and the mode's SDC with its derates, give the
+top's setup and hold within 0.1 ps of the sign-off run (``dpd8``: +5.954,
++134.345 and +202.458 ps setup, +16.402, +7.841 and +0.785 ps hold at SS,
+TT and FF), and the shift mode +5,447.0 / +16.4 ps at SS. The tile's
+sessions read setup +16.1, +195.8 and +280.5 ps and hold +7.7, +11.9 and
++10.0 ps at SS, TT and FF, within 0.1 ps of its sign-off (``tile5``:
++16.072, +195.838, +280.493 and +7.719, +11.918, +9.955 ps). The second
+layout's tile read -18.3 ps of FF hold here (section Read back).
+
 Views
 -----
 
