@@ -798,6 +798,55 @@ c15e587, global route by that of 89dbf4d, detailed route by that of
 4566174, the ECO stage by that of 73af880), and a clean ``make signoff``
 from an empty build folder has not yet been run on these scripts.
 
+The clean run's first stages
+----------------------------
+
+``make -j2 dpd-cts`` in a fresh clone of commit c4badf8 with an empty build
+folder (``time``: 64 min 22 s, 8 threads a job, two jobs side by side),
+alone on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended after (min)
+     - same as the signed-off layout's file
+   * - tile synthesis
+     - 1.6
+     - ``1_synth.v``: yes, byte for byte
+   * - tile floorplan, grid, slices, placement, placed views
+     - 8.9
+     - ``4_place.odb``: yes
+   * - tile tree
+     - 11.8
+     - ``4_cts.odb``: yes
+   * - top synthesis, floorplan, grid, pins and bumps (beside the tile)
+     - 14.5
+     - ``1_synth.v``, ``3_pdn.odb``: yes
+   * - tile global route
+     - 19.7
+     - ``5_1_grt.odb``: yes
+   * - top placement with its reports (beside the tile)
+     - 30.6
+     - ``4_place.odb``, ``4_place.v``: yes
+   * - tile detailed route, fill, final database
+     - 51.8
+     - ``5_route.odb``, ``6_final.def``, ``6_final.v``: yes
+   * - tile views at SS and FF
+     - 54.4
+     - ``dpd_tile.lef``, ``dpd_tile_SS.lib``, ``dpd_tile_FF.lib``: yes;
+       the SPEF differs only in its date line
+   * - top tree and its repair
+     - 64.4
+     - ``4_1_tree.odb``, ``4_cts.odb``: yes
+
+The signed-off tile and the top's tree of the signed-off layout therefore
+come back bit for bit from the committed files. The stages after the tree
+were not run here. With this layout's times for them (global route 53,
+detailed route 89, ECO stage 60, fill, final database, reports and GDS 9,
+the top's sign-off about 100 beside the tile's, flat timing 10), a clean
+``make -j2 signoff`` takes about 385 minutes.
+
 Stage times of the third layout
 -------------------------------
 

@@ -27,7 +27,8 @@ finished by the ECO stage of commit `73af880`: synthesis to the tree by the
 flow of commit `c15e587`, global route by that of `89dbf4d`, detailed route
 by that of `4566174`, the ECO stage, fill and GDS by that of `73af880`, on
 the signed-off tile's views, signed off by `signoff run signoff/dpd.toml
---record` (run `dpd8`, figures in `runs/signoff.csv`). The flat timing,
+--record` (run `dpd8`, figures in `runs/signoff.csv`, recorded at commit
+`313c58a`). The flat timing,
 scan shift, SLVT, floorplan and view figures of the top come from the same
 final database and sign-off run (`runs/dpd-closure-classes.rst`, sections
 The final ECO of the fourth layout and Final sign-off of the fourth layout).
@@ -80,11 +81,11 @@ layers to the targets. Standard cells are placed and the chains stitched
 only later, so the placed cells and the scan chains are judged by
 `make dpd-check` on the placed top, outside CI. The checks run side by side
 on at most 14 threads, and each writes its log to `build/ci-*.log`. A full
-`.ci/run` on a fresh clone of commit 89dbf4d with the CI scripts of
-commit 425d8ff and an empty build folder passed all 9 checks in 1,266 s (21 minutes). The tile's
-flow, the top's synthesis and the top's floorplan and grid are the longest
-chain (394, 353 and 511 s). Other place-and-route jobs shared the machine
-during that run, so the time is an upper bound.
+`.ci/run` on a fresh clone of commit c4badf8 with an empty build folder
+passed all 9 checks in 1,027 s (17 minutes), alone on the machine. The
+top's synthesis with the tile's views, its early sign-off and its
+floorplan and grid are the longest chain (251, 66 and 484 s), and the
+top's function checks the longest single check (550 s).
 
 Closed: the specification, interface and review table; the bit-exact model
 and schedule; the full RTL at full size; the testbench (eleven runs, all
@@ -109,11 +110,17 @@ Open:
   signed-off layouts were built in steps: the top's synthesis to tree in a
   trial's build folder by the flow of commit c15e587, its global route by
   that of 89dbf4d, detailed route by that of 4566174 and the ECO stage by
-  that of 73af880, whose files are those of this commit. From the stage
-  times (tile to its views 66 minutes with the top's front end beside it,
-  the top's tree 16, global route 53, detailed route 89, the ECO stage 60,
-  fill and GDS 9, the top's sign-off 97 to 105 beside the tile's 38, flat
-  timing 10) the clean run takes about 400 minutes, most of a session.
+  that of 73af880; none of those stages' files has changed since. A clean
+  run's first stages (`make -j2 dpd-cts` from an empty build folder, 64
+  minutes) gave the signed-off tile and the top's tree bit for bit
+  (`runs/dpd-closure-classes.rst`, section The clean run's first stages).
+  With this layout's times for the rest (global route 53 minutes, detailed
+  route 89, the ECO stage 60, fill and GDS 9, the top's sign-off about 100
+  beside the tile's, flat timing 10) the clean run takes about 385
+  minutes, more than fits well inside a six-hour session. The longest
+  parts are the top's detailed route (its first two passes 31 and 38
+  minutes), the ECO stage's incremental route and the sign-off tool's
+  routing check.
 - The worst hold at FF is +0.8 ps (a scan path inside the top,
   `u_coefficients.beat_data[9]` into `beat_data[33]`), and the worst slew at
   SS 315.3 ps of 320: both pass with little margin.
