@@ -759,6 +759,12 @@ TT and FF setup of register endpoints only (+200.7 and +282.5 ps, and
 +5,600.7 and +5,682.5 ps in shift). The run's worst, which counts the
 output paths, is the one in this table.
 
+The tile's sign-off was run again on the same tile and the current
+repository (``signoff run signoff/tile.toml --out build/signoff/tile6 -j
+13``, 17 minutes alone on the machine): SIGNOFF PASS, 28 checks passed,
+record 17 of 17 figures within their bounds of ``runs/signoff.csv``
+(setup +16.1 ps, hold +7.7 ps, 22.11 mW), as in run ``tile5``.
+
 Own checks on the same final database and sign-off run:
 
 .. list-table::

@@ -22,7 +22,8 @@ is `runs/tile_route.png`.
 
 Both levels are signed off: `signoff` reads SIGNOFF PASS on each. The
 tile's figures are from its third layout at commit `b8dae35` (RTL
-`666fbbb`), sign-off run `tile5`. The top's are from its fourth layout as
+`666fbbb`), sign-off run `tile5`, run again as `tile6` on commit `ad0d4d3`
+with the same verdict and figures. The top's are from its fourth layout as
 finished by the ECO stage of commit `73af880`: synthesis to the tree by the
 flow of commit `c15e587`, global route by that of `89dbf4d`, detailed route
 by that of `4566174`, the ECO stage, fill and GDS by that of `73af880`, on
