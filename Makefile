@@ -6,7 +6,7 @@ BUILD := build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all model-check schedule cases lint ci signoff views clean FORCE
+.PHONY: all model-check schedule cases lint ci signoff signoff-tile views clean FORCE
 
 all: dpd-final
 
@@ -43,8 +43,13 @@ cases:
 
 # sign-off of both levels and the project's own checks
 # Every part runs even when one before it fails; the summary lists each.
-signoff: tile-final tile-abstract tile-reports dpd-final
-	bash flow/signoff.sh
+# The tile's phase runs as soon as the tile is finished, beside the top's
+# routing; its parts' results wait in build/signoff/parts-tile.
+signoff-tile: tile-final tile-abstract tile-reports
+	bash flow/signoff.sh tile
+
+signoff: signoff-tile dpd-final
+	bash flow/signoff.sh top
 
 # continuous integration
 ci:

@@ -7,18 +7,23 @@
 # With SIGNOFF_RELEASE=1 both levels are judged at the release bars
 # (signoff run --release), where nothing may stand open, so a clean run can
 # be the release run without a second sign-off of each level.
-# Parts that read different files run side by side: the two levels'
-# sign-off (the top reads the tile's views, not the tile's sign-off), the
-# scan and reset simulations beside them, and flat timing after both
-# levels' sign-off, whose netlists and parasitics it reads. The top's run,
-# whose drc deck takes most of its time, gets the larger share of cores.
+# Two phases, "tile" and "top", or both in turn without an argument. make
+# runs the tile's phase (its sign-off, slice sites, tile scan shift and the
+# reset simulations) as soon as the tile's views exist, beside the top's
+# routing, and the top's phase once the top is finished: the top's sign-off
+# reads the tile's views, not the tile's sign-off. The top's run, whose drc
+# deck takes most of its time, then has the machine nearly to itself; flat
+# timing follows both levels' sign-off, whose netlists and parasitics it
+# reads.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 summary=build/signoff/summary.txt
-results=build/signoff/parts
-rm -rf "$results"
-mkdir -p "$results"
+phase=${1:-both}
+case $phase in
+  tile|top|both) ;;
+  *) echo "signoff.sh: unknown phase '$phase' (tile, top or none)" >&2; exit 2 ;;
+esac
 
 # run one named part in the background, its result in a file of its own
 part() {
@@ -51,20 +56,49 @@ verdict() {
   esac > "$results/signoff-$name"
 }
 
-part "tile slice sites" check-slices make tile-check-slices
-part "top floorplan and scan" check-floorplan make dpd-check-final
-part "tile scan shift" scan-shift-tile make scan-shift-tile
-part "top scan shift" scan-shift-dpd make scan-shift-dpd
-part "four-state reset" reset-x make reset-x
-part "random-start reset" reset-random make reset-random
-verdict signoff/tile.toml tile "${SIGNOFF_TILE_CORES:-4}" &
-verdict signoff/dpd.toml dpd "${SIGNOFF_TOP_CORES:-10}" &
-wait
-part "flat timing" flat-timing make flat-timing
-part "SLVT share" vt-share make vt-share
-wait
+# the tile's phase: its sign-off and the checks that read only the tile or RTL
+tile_phase() {
+  results=build/signoff/parts-tile
+  rm -rf "$results"
+  mkdir -p "$results"
+  part "tile slice sites" check-slices make tile-check-slices
+  part "tile scan shift" scan-shift-tile make scan-shift-tile
+  part "four-state reset" reset-x make reset-x
+  part "random-start reset" reset-random make reset-random
+  verdict signoff/tile.toml tile "${SIGNOFF_TILE_CORES:-6}" &
+  wait
+}
 
-cat "$results"/* | tee "$summary"
+# the top's phase: its sign-off, then flat timing on both levels' sign-off
+top_phase() {
+  results=build/signoff/parts-top
+  rm -rf "$results"
+  mkdir -p "$results"
+  part "top floorplan and scan" check-floorplan make dpd-check-final
+  part "top scan shift" scan-shift-dpd make scan-shift-dpd
+  verdict signoff/dpd.toml dpd "${SIGNOFF_TOP_CORES:-13}" &
+  wait
+  part "flat timing" flat-timing make flat-timing
+  part "SLVT share" vt-share make vt-share
+  wait
+}
+
+case $phase in
+  tile) tile_phase; exit 0 ;;
+  top) top_phase ;;
+  both) tile_phase; top_phase ;;
+esac
+
+# the summary of both phases; a phase that has not run is a failed part
+{
+  for dir in build/signoff/parts-tile build/signoff/parts-top; do
+    if compgen -G "$dir/*" > /dev/null; then
+      cat "$dir"/*
+    else
+      printf '%-28s FAILED  (no results in %s)\n' "$(basename "$dir")" "$dir"
+    fi
+  done
+} | tee "$summary"
 failed=$(grep -c -E "FAILED" "$summary")
 echo "signoff.sh: $failed part(s) failed; summary in $summary"
 test "$failed" -eq 0
