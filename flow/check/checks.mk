@@ -3,7 +3,7 @@
 FLAT_DIR := $(BUILD)/flat
 FLAT_TILE_RUN ?= $(BUILD)/signoff/tile
 FLAT_TOP_RUN ?= $(BUILD)/signoff/dpd
-FLAT_CORNERS ?= SS FF
+FLAT_CORNERS ?= SS TT FF
 FLAT_MODES ?= func shift
 
 VTSHARE_DIR := $(BUILD)/vtshare
