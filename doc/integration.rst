@@ -25,9 +25,11 @@ the scan chains were read from the top's final database
 
 Both levels read SIGNOFF PASS: the tile with every check passed, the top
 with 29 checks passed and antenna, frozen, rebuilt, faults and record not
-applicable. Both were built and signed off in steps, not by one clean
-``make signoff`` from an empty build folder, and release 1.0 is not yet
-declared (README, section What is closed and what is open). The hand-off
+applicable. Both were first built and signed off in steps; release 1.0
+(commit ``217d368``) then rebuilt the same layouts in one clean ``make
+signoff`` from an empty build folder and signed both levels off at the
+release bars with the same figures (run record Release 1.0, section
+The same layout as the signed-off one). The hand-off
 views of this layout are in ``build/views/`` (section Hand-off views).
 
 Outline

@@ -20,21 +20,21 @@ is `runs/tile_route.png`.
 
 ## Targets
 
-Both levels are signed off: `signoff` reads SIGNOFF PASS on each. The
-tile's figures are from its third layout at commit `b8dae35` (RTL
-`666fbbb`), sign-off run `tile5`, run again as `tile6` on commit `ad0d4d3`
-with the same verdict and figures. The top's are from its fourth layout as
-finished by the ECO stage of commit `73af880`: synthesis to the tree by the
-flow of commit `c15e587`, global route by that of `89dbf4d`, detailed route
-by that of `4566174`, the ECO stage, fill and GDS by that of `73af880`, on
-the signed-off tile's views, signed off by `signoff run signoff/dpd.toml
---record` (run `dpd8`, figures in `runs/signoff.csv`, recorded at commit
-`313c58a`). The flat timing,
-scan shift, SLVT, floorplan and view figures of the top come from the same
-final database and sign-off run (`runs/dpd-closure-classes.rst`, sections
-The final ECO of the fourth layout and Final sign-off of the fourth layout).
-They were built and signed off in steps; the clean release run has not yet
-been made.
+**Release 1.0 is commit `217d368`.** A fresh clone of it with an empty
+build folder ran `make -j2 signoff SIGNOFF_RELEASE=1` to SIGNOFF PASS at
+both levels at the release bars (`signoff run ... --release`), with every
+part of the project's own checks passed, in 345 minutes
+(`runs/release-1.0.rst`, with each stage's wall time). Every figure below is
+from that release run (the tile's sign-off `tile`, the top's `dpd`, flat
+timing, scan shift and SLVT share of the same run). They equal those of the
+layouts first built in steps and signed off as runs `tile5` and `dpd8`,
+since the release run rebuilt the same tile and top: every database,
+netlist, DEF and view compared is byte for byte equal but the top's
+global-route database (equal in content, see Open), and the GDS equal
+record for record but for header dates (`runs/release-1.0.rst`, section
+The same layout as the signed-off one). The tile is its third layout (RTL
+`666fbbb`), the top its fourth, finished by the ECO stage
+(`runs/dpd-closure-classes.rst`).
 
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
@@ -57,13 +57,13 @@ been made.
 | top's own logic | at most 54,000 (1.5 times the locked 36,000) | 45,493 cells synthesized, 51,267 placed and routed | sign-off, size and placement |
 | power | | tile 22.11 mW; top 265.8 mW at SS on the workload run | sign-off, power |
 | slew and capacitance | at most 320 ps, 23.04 fF | top: worst slew 315.3 ps SS, 0 pins over; worst load 17.45 fF | sign-off, electrical |
-| sign-off | SIGNOFF PASS at both levels | tile: PASS (`tile5`); top: PASS, 29 checks passed (`dpd8`); `signoff/pending` is empty | `runs/dpd-closure-classes.rst` |
+| sign-off | SIGNOFF PASS at both levels | release run: tile PASS, 28 checks passed; top PASS, 30 checks passed (record included); both with `--release`; `signoff/pending` is empty | `runs/release-1.0.rst` |
 
 ## What is closed and what is open
 
-Both levels read SIGNOFF PASS, on layouts built in steps; release 1.0,
-which needs a clean `make signoff` from an empty build folder, is not yet
-declared. The RTL was frozen at commit b6fd616; one change followed, at
+Release 1.0 (commit `217d368`) is declared: its clean `make signoff` from
+an empty build folder reached SIGNOFF PASS at both levels at the release
+bars, and every part of the project's own checks passed. The RTL was frozen at commit b6fd616; one change followed, at
 commit 666fbbb (the hub registers the tiles' θ requests, because that path
 missed setup on the routed top). The outline follows the tile's synthesized cells at 60% utilization and is
 derived in `doc/plan.rst`; in the third layout (commit `b8dae35`, RTL
@@ -98,7 +98,8 @@ tile's views timed with their derates and the top's clock slew
 (`runs/timing-views.rst`); the tile's sign-off; the top's sign-off on its
 fourth layout as finished by the ECO stage of commit 73af880, every class
 (slack, electrical, ir, clocks, routing, drc, lvs, power and goals among
-them); flat timing in both modes at SS and FF, the SLVT share, scan shift
+them); flat timing in both modes at SS and FF (in the release run) and at
+TT (on its sign-off, after it), the SLVT share, scan shift
 through all 8 chains and the floorplan checks on the same layout; the
 hand-off views of both levels of the signed-off layout with their
 read-back, earliest clock-to-output included (`make views-check`,
@@ -106,22 +107,17 @@ read-back, earliest clock-to-output included (`make views-check`,
 (`runs/tile-slices.rst`); the integration notes (`doc/integration.rst`).
 
 Open:
-- Release 1.0: a clean `make -j2 signoff SIGNOFF_RELEASE=1` from an empty
-  build folder (the release bars at both levels) has not been run. The
-  signed-off layouts were built in steps: the top's synthesis to tree in a
-  trial's build folder by the flow of commit c15e587, its global route by
-  that of 89dbf4d, detailed route by that of 4566174 and the ECO stage by
-  that of 73af880; none of those stages' files has changed since. A clean
-  run's first stages (`make -j2 dpd-cts` from an empty build folder, 64
-  minutes) gave the signed-off tile and the top's tree bit for bit
-  (`runs/dpd-closure-classes.rst`, section The clean run's first stages).
-  With this layout's times for the rest (global route 53 minutes, detailed
-  route 89, the ECO stage 60, fill and GDS 9, the top's sign-off about 100
-  beside the tile's, flat timing 10) the clean run takes about 385
-  minutes, more than fits well inside a six-hour session. The longest
-  parts are the top's detailed route (its first two passes 31 and 38
-  minutes), the ECO stage's incremental route and the sign-off tool's
-  routing check.
+- Run time: the clean release run took 345 minutes (5 h 45 min), inside
+  six hours but not well inside, where a clean run is meant to leave a
+  six-hour working session room to spare. Its long steps are
+  the top's global route (51 min), detailed route (74), ECO stage (48, of
+  it about 40 in the incremental route's first two passes) and sign-off
+  (84, most of it the drc deck). Making it faster changes the layout,
+  which would then be closed and signed off again.
+- The top's global-route database `5_1_grt.odb` is not repeatable byte for
+  byte (one 819 kB stretch differs; its DEF, route guides, access points
+  and log are equal, and the detailed route that reads it is byte for byte
+  equal).
 - The worst hold at FF is +0.8 ps (a scan path inside the top,
   `u_coefficients.beat_data[9]` into `beat_data[33]`), and the worst slew at
   SS 315.3 ps of 320: both pass with little margin.
