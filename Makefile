@@ -44,11 +44,16 @@ cases:
 # sign-off of both levels and the project's own checks
 # Every part runs even when one before it fails; the summary lists each.
 # The tile's phase runs as soon as the tile is finished, beside the top's
-# routing; its parts' results wait in build/signoff/parts-tile.
+# routing; its parts' results wait in build/signoff/parts-tile. The top's
+# phase starts on the final database and GDS, and builds the top's final
+# reports beside its sign-off. The top's layout comes first among the
+# prerequisites, so that make gives its chain, the longest, a job slot as
+# soon as the tile's slow and fast views exist, ahead of the tile's typical
+# view and reports.
 signoff-tile: tile-final tile-abstract tile-reports
 	bash flow/signoff.sh tile
 
-signoff: signoff-tile dpd-final
+signoff: dpd-layout signoff-tile
 	bash flow/signoff.sh top
 
 # continuous integration

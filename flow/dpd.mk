@@ -9,8 +9,13 @@ DPD_DIR := $(BUILD)/dpd
 DPD_PLATFORM := $(FLOW_HOME)/platforms/asap7
 DPD_THREADS ?= $(THREADS)
 # Detailed routing runs alone and takes most of the flow's time, so it gets
-# most of the machine's cores; the count is pinned so that a rebuild repeats.
-DPD_ROUTE_THREADS ?= 14
+# the machine's 15 cores. The router gives the same database at any thread
+# count (the tile's detailed route at 7 and at 8 threads gave its signed-off
+# 5_route.odb byte for byte). The ECO stage's session repairs before it
+# routes, and keeps the count of the signed-off layout, like every other
+# step.
+DPD_ROUTE_THREADS ?= 15
+DPD_ECO_THREADS ?= 14
 DPD_TILE_VIEWS ?= $(or $(TILE_BUILD),$(BUILD)/tile)
 DPD_RTL ?= $(filter-out rtl/dpd_tile.sv,$(wildcard rtl/*.sv))
 DPD_SDC := constraints/dpd_func.sdc constraints/dpd_shift.sdc
@@ -56,7 +61,8 @@ $(call content,$(DPD_DIR)/1_synth.v): $(DPD_DIR)/1_synth.v
 DPD_OPENROAD = $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_THREADS) -exit
 DPD_FRONT_OPENROAD = $(DPD_FRONT_ENV) openroad -no_init -no_splash -threads $(DPD_THREADS) -exit
 
-.PHONY: dpd-synth dpd-floorplan dpd-place dpd-cts dpd-route dpd-eco dpd-final dpd-gds dpd-check dpd-check-final
+.PHONY: dpd-synth dpd-floorplan dpd-place dpd-cts dpd-route dpd-eco dpd-final dpd-layout dpd-final-reports dpd-gds \
+  dpd-check dpd-check-final
 
 dpd-synth: $(DPD_DIR)/1_synth.v
 dpd-floorplan: $(DPD_DIR)/3_pdn.odb
@@ -64,7 +70,9 @@ dpd-place: $(DPD_DIR)/4_place.odb
 dpd-cts: $(DPD_DIR)/4_cts.odb
 dpd-route: $(DPD_DIR)/5_1_grt.odb
 dpd-eco: $(DPD_DIR)/5_3_eco.odb
-dpd-final: $(DPD_DIR)/6_final.odb $(DPD_DIR)/6_final.gds
+dpd-final: dpd-layout dpd-final-reports
+dpd-layout: $(DPD_DIR)/6_final.odb $(DPD_DIR)/6_final.gds
+dpd-final-reports: $(DPD_DIR)/reports/6_final_shift_summary.txt
 dpd-gds: $(DPD_DIR)/6_final.gds
 dpd-check: $(DPD_DIR)/4_place.odb
 	CHECK_DB=$< openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl
@@ -133,7 +141,7 @@ $(DPD_DIR)/5_route.odb: $(DPD_DIR)/5_1_grt.odb $(call content,flow/dpd/detail_ro
 
 # split the routed top's long clock wires, then repair on its own
 # extraction, and route what changed
-ECO_OPENROAD = CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/eco.tcl
+ECO_OPENROAD = CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ECO_THREADS) -exit flow/dpd/eco.tcl
 $(DPD_DIR)/5_3_clock.odb: $(DPD_DIR)/5_route.odb $(call content,flow/dpd/eco.tcl flow/dpd/clock_buffers.tcl) $(DPD_SCRIPTS)
 	ECO_STEP=clock $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_clock.log; test $${PIPESTATUS[0]} -eq 0
 $(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl flow/dpd/slow_wires.tcl) $(DPD_SCRIPTS)
@@ -143,6 +151,12 @@ $(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl
 # fill, final database, DEF and netlist
 $(DPD_DIR)/6_final.odb: $(DPD_DIR)/5_3_eco.odb $(call content,flow/dpd/final.tcl)
 	$(DPD_OPENROAD) flow/dpd/final.tcl 2>&1 | tee $(DPD_DIR)/logs/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# timing reports and picture of the final database
+# Sign-off reads the database and GDS, not these, so make signoff builds
+# them beside the top's sign-off (flow/signoff.sh) rather than ahead of it.
+$(DPD_DIR)/reports/6_final_shift_summary.txt: $(DPD_DIR)/6_final.odb \
+    $(call content,flow/dpd/report.tcl flow/dpd/image.tcl)
 	$(MAKE) dpd-report DPD_REPORT_STAGE=6_final
 
 # GDS with the tiles' layout

@@ -10,11 +10,12 @@
 # Two phases, "tile" and "top", or both in turn without an argument. make
 # runs the tile's phase (its sign-off, slice sites, tile scan shift and the
 # reset simulations) as soon as the tile's views exist, beside the top's
-# routing, and the top's phase once the top is finished: the top's sign-off
-# reads the tile's views, not the tile's sign-off. The top's run, whose drc
-# deck takes most of its time, then has the machine nearly to itself; flat
-# timing follows both levels' sign-off, whose netlists and parasitics it
-# reads.
+# routing, and the top's phase once the top's database and GDS exist: the
+# top's sign-off reads the tile's views, not the tile's sign-off. The top's
+# run, whose drc deck takes most of its time, then has 14 of the 15 cores;
+# its scan shift (one core), floorplan check and final reports (one core
+# each, for the first minutes) run beside it. Flat timing follows both
+# levels' sign-off, whose netlists and parasitics it reads.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -74,9 +75,10 @@ top_phase() {
   results=build/signoff/parts-top
   rm -rf "$results"
   mkdir -p "$results"
+  part "top final reports" final-reports make dpd-final-reports
   part "top floorplan and scan" check-floorplan make dpd-check-final
   part "top scan shift" scan-shift-dpd make scan-shift-dpd
-  verdict signoff/dpd.toml dpd "${SIGNOFF_TOP_CORES:-13}" &
+  verdict signoff/dpd.toml dpd "${SIGNOFF_TOP_CORES:-14}" &
   wait
   part "flat timing" flat-timing make flat-timing
   part "SLVT share" vt-share make vt-share

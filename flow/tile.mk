@@ -6,6 +6,11 @@
 
 TILE_BUILD ?= build/tile
 TILE_THREADS ?= 8
+# Detailed routing gives the same database at any thread count (7 and 8
+# threads gave the signed-off tile's 5_route.odb byte for byte), so it gets
+# most of the machine: it is the tile's longest step, and the top's clock
+# tree waits for the tile's routed views.
+TILE_ROUTE_THREADS ?= 14
 TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tile.json"))["files"]))')
 
 # floorplan
@@ -23,6 +28,7 @@ TILE_PLACE_VIEWS := $(TILE_BUILD)/place
 TILE_OPENROAD = TILE_BUILD=$(TILE_BUILD) TILE_UTILIZATION=$(TILE_UTILIZATION) \
   TILE_ASPECT=$(TILE_ASPECT) VT_FLAVOURS="$(TILE_VT)" \
   openroad -no_init -no_splash -threads $(TILE_THREADS) -exit
+TILE_ROUTE_OPENROAD = $(subst -threads $(TILE_THREADS) ,-threads $(TILE_ROUTE_THREADS) ,$(TILE_OPENROAD))
 TILE_COMMON := $(call content,flow/common/platform.tcl constraints/tile_func.sdc)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-abstract \
@@ -76,7 +82,7 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(call content,flow/tile/rout
 
 # detailed routing
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(call content,flow/tile/detail_route.tcl) $(TILE_COMMON)
-	CORNERS="SS FF" $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/5_2_route.log flow/tile/detail_route.tcl
+	CORNERS="SS FF" $(TILE_ROUTE_OPENROAD) -log $(TILE_BUILD)/logs/5_2_route.log flow/tile/detail_route.tcl
 
 # fill, final database, DEF and netlist
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(call content,flow/tile/final.tcl)
