@@ -8,14 +8,14 @@
 DPD_DIR := $(BUILD)/dpd
 DPD_PLATFORM := $(FLOW_HOME)/platforms/asap7
 DPD_THREADS ?= $(THREADS)
-# Detailed routing runs alone and takes most of the flow's time, so it gets
-# the machine's 15 cores. The router gives the same database at any thread
-# count (the tile's detailed route at 7 and at 8 threads gave its signed-off
-# 5_route.odb byte for byte). The ECO stage's session repairs before it
-# routes, and keeps the count of the signed-off layout, like every other
-# step.
+# Global routing, detailed routing and the ECO stage run with the machine's
+# 15 cores: detailed routing takes most of the flow's time and runs alone,
+# and the pin access at the start of global routing runs on every core. The
+# router, the global router and repair give the same database at any thread
+# count: the tile's global route and repair at 6 threads and its detailed
+# route at 7 gave its signed-off 5_1_grt.odb and 5_route.odb, built at 8,
+# byte for byte. The other steps keep their pinned counts.
 DPD_ROUTE_THREADS ?= 15
-DPD_ECO_THREADS ?= 14
 DPD_TILE_VIEWS ?= $(or $(TILE_BUILD),$(BUILD)/tile)
 DPD_RTL ?= $(filter-out rtl/dpd_tile.sv,$(wildcard rtl/*.sv))
 DPD_SDC := constraints/dpd_func.sdc constraints/dpd_shift.sdc
@@ -133,7 +133,7 @@ $(DPD_DIR)/4_cts.odb: $(DPD_DIR)/4_place.odb \
 
 # global routing and repair
 $(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl) $(DPD_SCRIPTS)
-	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+	CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 # detailed routing
 $(DPD_DIR)/5_route.odb: $(DPD_DIR)/5_1_grt.odb $(call content,flow/dpd/detail_route.tcl) $(DPD_SCRIPTS)
@@ -141,7 +141,7 @@ $(DPD_DIR)/5_route.odb: $(DPD_DIR)/5_1_grt.odb $(call content,flow/dpd/detail_ro
 
 # split the routed top's long clock wires, then repair on its own
 # extraction, and route what changed
-ECO_OPENROAD = CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ECO_THREADS) -exit flow/dpd/eco.tcl
+ECO_OPENROAD = CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/eco.tcl
 $(DPD_DIR)/5_3_clock.odb: $(DPD_DIR)/5_route.odb $(call content,flow/dpd/eco.tcl flow/dpd/clock_buffers.tcl) $(DPD_SCRIPTS)
 	ECO_STEP=clock $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_clock.log; test $${PIPESTATUS[0]} -eq 0
 $(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl flow/dpd/slow_wires.tcl) $(DPD_SCRIPTS)

@@ -6,10 +6,12 @@
 
 TILE_BUILD ?= build/tile
 TILE_THREADS ?= 8
-# Detailed routing gives the same database at any thread count (7 and 8
-# threads gave the signed-off tile's 5_route.odb byte for byte), so it gets
-# most of the machine: it is the tile's longest step, and the top's clock
-# tree waits for the tile's routed views.
+# Global and detailed routing give the same database at any thread count
+# (global routing and repair at 6 threads and detailed routing at 7 gave the
+# signed-off tile's 5_1_grt.odb and 5_route.odb, built at 8, byte for byte),
+# so they get most of the machine: they are the tile's longest steps, their
+# pin access runs on every core, and the top's clock tree waits for the
+# tile's routed views.
 TILE_ROUTE_THREADS ?= 14
 TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tile.json"))["files"]))')
 
@@ -78,7 +80,7 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_place.odb $(call content,flow/tile/cts.
 # global routing and repair
 $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(call content,flow/tile/route.tcl) $(TILE_COMMON)
 	mkdir -p $(TILE_BUILD)/reports
-	CORNERS="SS FF" $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/5_1_grt.log flow/tile/route.tcl
+	CORNERS="SS FF" $(TILE_ROUTE_OPENROAD) -log $(TILE_BUILD)/logs/5_1_grt.log flow/tile/route.tcl
 
 # detailed routing
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb $(call content,flow/tile/detail_route.tcl) $(TILE_COMMON)
