@@ -8,13 +8,17 @@
 DPD_DIR := $(BUILD)/dpd
 DPD_PLATFORM := $(FLOW_HOME)/platforms/asap7
 DPD_THREADS ?= $(THREADS)
-# Global routing, detailed routing and the ECO stage run with the machine's
-# 15 cores: detailed routing takes most of the flow's time and runs alone,
-# and the pin access at the start of global routing runs on every core. The
-# router, the global router and repair give the same database at any thread
-# count: the tile's global route and repair at 6 threads and its detailed
-# route at 7 gave its signed-off 5_1_grt.odb and 5_route.odb, built at 8,
-# byte for byte. The other steps keep their pinned counts.
+# Detailed routing and the ECO stage run with the machine's 15 cores:
+# detailed routing takes most of the flow's time and runs alone. The router
+# and repair give the same database at any thread count: the top's detailed
+# route at 15 threads gave its signed-off 5_route.odb, built at 14, byte for
+# byte, as did the ECO stage its 5_3_eco.odb, and the tile's global route and
+# repair at 6 threads and its detailed route at 7 gave its signed-off
+# 5_1_grt.odb and 5_route.odb, built at 8. The top's global route stays at
+# the pinned count: at 15 threads its database differed from the signed-off
+# one in bytes (its DEF, route guides and access points did not), which its
+# database also does at one count (runs/release-1.0.rst), and the detailed
+# route from it was not run.
 DPD_ROUTE_THREADS ?= 15
 DPD_TILE_VIEWS ?= $(or $(TILE_BUILD),$(BUILD)/tile)
 DPD_RTL ?= $(filter-out rtl/dpd_tile.sv,$(wildcard rtl/*.sv))
@@ -133,7 +137,7 @@ $(DPD_DIR)/4_cts.odb: $(DPD_DIR)/4_place.odb \
 
 # global routing and repair
 $(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl) $(DPD_SCRIPTS)
-	CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 # detailed routing
 $(DPD_DIR)/5_route.odb: $(DPD_DIR)/5_1_grt.odb $(call content,flow/dpd/detail_route.tcl) $(DPD_SCRIPTS)

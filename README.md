@@ -148,12 +148,12 @@ the installed `signoff` command, which the project does not contain.
 | `make cases` | regenerates the testbench programs from the model |
 | `make schedule` | regenerates `rtl/dpd_schedule_pkg.sv` from the model |
 | `make tile-place`, `make tile-final`, `make tile-abstract` | tile synthesis to placement, to GDS, then its views |
-| `make dpd-place`, `make dpd-cts`, `make dpd-route`, `make dpd-final` | top synthesis to placement, clock tree, routing and GDS, on the tile's views |
+| `make dpd-place`, `make dpd-cts`, `make dpd-route`, `make dpd-final` | top synthesis to placement, clock tree, routing and GDS, on the tile's views (`make dpd-layout`: the final database and GDS without the final reports, `make dpd-final-reports`: those reports) |
 | `make dpd-eco` | the ECO stage on the routed top: long clock wires split and routed, then repair on the top's own extraction and incremental routing (`build/dpd/5_3_eco.odb`, the input of `make dpd-final`) |
 | `make dpd-ir` | the flow's own static drop of a placed stage, fed from the bumps (`DPD_IR_STAGE`, default `4_place`) |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/`, and their read-back |
 | `make reset-random` | reset at its minimum length from randomized registers, seeds in the log |
-| `make -j2 signoff` | both levels to GDS (the top's front end beside the tile's tree and routing), `signoff` on each, and the project's own checks (`flow/signoff.sh`: the tile's phase beside the top's routing, the top's phase once the top is finished); `SIGNOFF_RELEASE=1` judges both levels at the release bars, `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make -j2 signoff` | both levels to GDS (the top's front end beside the tile's tree and routing), `signoff` on each, and the project's own checks (`flow/signoff.sh`: the tile's phase beside the top's routing, the top's phase, with the top's final reports, once the top's database and GDS exist); `SIGNOFF_RELEASE=1` judges both levels at the release bars, `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make scan-shift-tile`, `make scan-shift-dpd`, `make reset-x` | scan shift through every chain, four-state reset run |
 | `make flat-timing`, `make vt-share` | flat timing across the hierarchy, SLVT share |
 | `signoff run signoff/dpd.toml --only bench --out build/signoff/bench` | the testbench under sign-off |
