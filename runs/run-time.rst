@@ -1,0 +1,173 @@
+Run time of a clean make signoff
+================================
+
+The clean release run of release 1.0 (``runs/release-1.0.rst``, commit
+``217d368``) took 345 min 28 s from an empty build folder to its verdict:
+inside six hours, but not well inside, where a clean run is meant to leave
+a six-hour working session room to spare. This record finds where that time
+went, and gives what was changed after the release to shorten the run
+without changing the layout, with the runs that show the layout unchanged.
+Every run here read the databases of the signed-off layout (the tile's
+``tile5``, the top's ``dpd8``), which the release run rebuilt byte for byte.
+
+Where the time goes
+-------------------
+
+The release run's critical chain (minutes from its start, from
+``flow/stage_times.py`` on its build folder): the tile to its routed views
+(61.6), the top's tree and its repair (73.4), the top's global route
+(124.7), detailed route (198.5), ECO stage (247.9), final database, reports
+and GDS (255.3), the top's sign-off (339.4) and flat timing (345.5).
+
+The top's global-route stage (51.3 min)
+   Timed again on the signed-off ``4_cts.odb`` at 8 threads, with a copy of
+   ``flow/dpd/route.tcl`` that prints the time before each command (a
+   scratch copy, not in the repository). The copy reproduced the release
+   run's figures (worst setup -44.91 ps, hold +11.08 ps, TNS -811.24 ps
+   after repair) and then stopped in its long-net report, which the time
+   stamps had broken; that report and the writes, about 4 minutes in the
+   release run, were not timed.
+
+   ==============================================  ========
+   command                                         minutes
+   ==============================================  ========
+   pin access (on every thread)                    4.2
+   ``global_route``, 21 congestion passes          14.7
+   ``estimate_parasitics -global_routing``         0.4
+   ``repair_design``: 857 buffers in 589 nets      13.1
+   ``repair_timing -setup``                        0.7
+   ``repair_timing -hold``: 818 buffers            11.2
+   legalisation and incremental global route       1.9
+   ==============================================  ========
+
+   Only pin access uses more than one core: the process averaged about 2
+   cores over the stage. Repair on global-route parasitics is slow because
+   each change reroutes its nets incrementally; 459 of the 589 nets that
+   ``repair_design`` mended were over its 150 um wire limit on their global
+   routes, which placement's estimate had kept under it.
+
+The top's detailed route (73.8 min, 14 threads)
+   Pin access 2.4 min, then passes of 25.3, 31.7, 9.0 and 3.3 min (16,489,
+   2,233, 1,678 and 12 violations after them) and three short ones.
+
+The ECO stage (47.6 min)
+   Its repair took about 4 minutes (20 slew buffers, 8 resized cells, 6
+   repeaters, 9 resized for setup, 541 hold buffers; 583 cells new, resized
+   or moved, 2,546 nets to route again) and its incremental global route
+   about 3. Its detailed route took 41.2 min: pin access 2.5, then passes of
+   18.0 and 19.7 min (6,844 and 514 violations after them) and three short
+   ones. The router's first three passes route only the nets without wires
+   in an incremental run, but each visits every region of the die, so that
+   even a route with nothing to do takes about 13 minutes here; the first
+   pass's violations lie all over the die, so the second visits most
+   regions again.
+
+The top's sign-off (83.5 min, ``-j 13``)
+   From the times of its own files: extraction 0.6 to 12.5 min; the drc
+   deck on 385 windows of about 2 minutes each, 13 at a time, 13.4 to
+   67.9; the timing runs of both modes at three corners between them; the
+   static drop of both rails and the last routing passes, one after
+   another, 68.6 to 83.4.
+
+Why the ECO stage has so much to do
+-----------------------------------
+
+Of the 267 endpoints that the ECO stage found under its 10 ps hold margin
+at FF (on the extraction of the routed top), 212 are tile inputs. On one of
+them, ``u_scheduler.x_ext_q[47]`` into tile 2's ``x_ext_q[7]``, the
+global-route estimate read +17.1 ps and the extraction -29.2 ps: the
+register tree's clock reached the launching flop 25.2 ps earlier once
+extracted (302.6 to 277.4 ps; its nets' capacitance is about 30% lower
+extracted than estimated), tile 2's clock pin 9.2 ps later (250.2 to
+259.4 ps, on the long tap wire over the tiles, whose capacitance is higher
+extracted), and the data 11 ps earlier. Over the 146 such endpoints that
+both readings list, the extraction read a median of 24.3 ps less hold slack
+than the estimate (5.4 to 46.3). The 23 setup misses that the ECO stage
+mended lie on paths from the tiles into the hub, which the same skew costs
+setup. So the estimate that the tree is balanced on, and that global-route
+repair works on, clocks the tiles about 30 ps early against the top's
+registers compared with the extracted layout. Balancing the tree to the
+extracted skew would move most of the ECO stage's hold buffers to global
+routing, and leave the ECO stage's detailed route little to route again; it
+changes the layout, which would then be closed and signed off again. It is
+listed open.
+
+Changes after release 1.0 that keep the layout
+----------------------------------------------
+
+Thread counts
+   The router and repair gave the same database at other thread counts,
+   each run on the signed-off stage's input in a scratch folder:
+
+   ==============================  ==============  ==============  =========================
+   step                            signed off at   run at          result
+   ==============================  ==============  ==============  =========================
+   tile global route and repair    8 threads       6               ``5_1_grt.odb`` and route
+                                                                   guides byte for byte equal
+   tile detailed route             8               7               ``5_route.odb`` equal
+   top detailed route              14              15              ``5_route.odb`` equal;
+                                                                   59.2 min alone, against
+                                                                   73.8 in the release run
+   top ECO stage (repair step)     14              15              ``5_3_eco.odb`` equal
+   top global route and repair     8               15              database differs in bytes
+                                                                   (26 M of 92.8 M, 8 bytes
+                                                                   shorter); DEF, route
+                                                                   guides, the 184,699
+                                                                   preferred access points
+                                                                   and the reports equal
+   ==============================  ==============  ==============  =========================
+
+   The tile's runs shared the machine with other runs, and the top's ECO
+   stage ran beside its global route, so only the top's detailed route gives
+   a time. So the tile's global and detailed route now run at 14 threads
+   (``TILE_ROUTE_THREADS``), where their pin access and detailed routing
+   use them, and the top's detailed route and ECO stage at 15
+   (``DPD_ROUTE_THREADS``). The top's global route stays at 8: its database
+   is not repeatable byte for byte at one thread count either (the release
+   run's differed from the signed-off one in one 819 kB stretch), and the
+   detailed route from its 15-thread database was not run, so nothing shows
+   that the layout would stay the same. Its pin access would have saved
+   about 2 of its 51 minutes.
+
+Order of the jobs
+   ``make signoff`` names the top's layout (``dpd-layout``: final database
+   and GDS) before the tile's phase among its prerequisites, so that make
+   gives the top's clock tree a job slot as soon as the tile's slow and fast
+   views exist. In the release run the tree waited 2.6 minutes for the
+   tile's typical view and reports.
+
+Final reports beside the sign-off
+   The top's final timing reports and picture (6.9 min in the release run)
+   are a target of their own (``make dpd-final-reports``), built by the top's
+   phase of ``flow/signoff.sh`` beside its sign-off, since sign-off reads the
+   database and GDS only. ``make dpd-final`` still builds both.
+
+Sign-off cores
+   The top's sign-off runs at ``-j 14``: its scan shift (one core) and, for
+   the first minutes, its floorplan check and final reports run beside it.
+
+Expected clean run
+------------------
+
+From the release run's stage times, with the top's detailed route as
+measured above and the rest estimated: the tile to its views about 44
+minutes (its pin access twice at 14 threads instead of 8, its detailed
+route about 20 minutes instead of 36.5 beside the top's placement), the
+top's tree from then on (11.8), global route (51.3), detailed route (59.2),
+ECO stage with its clock step and extraction (49.2, its detailed route
+perhaps a few minutes shorter at 15 threads), final database and GDS (1.1), sign-off (about 80 at 14 cores) and
+flat timing (5.9): about 300 minutes, against 345.5. This is an estimate,
+not a measured run; a clean run of the current commit from an empty build
+folder is the measure, and is open.
+
+What is left for the run time
+-----------------------------
+
+The steps left long are the top's global route (repair on global-route
+parasitics, 25 of its 51 minutes), the top's detailed route, the ECO
+stage's incremental route (about 40 minutes for 2,546 nets, section Why the
+ECO stage has so much to do) and the top's sign-off, most of it the drc
+deck. A tree balanced to the extracted skew would move most of the ECO
+stage's hold repair at the tile inputs to global routing, and leave the ECO
+stage's detailed route less to route again; that changes the layout, which
+would then be closed and signed off again.

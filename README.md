@@ -24,7 +24,9 @@ is `runs/tile_route.png`.
 build folder ran `make -j2 signoff SIGNOFF_RELEASE=1` to SIGNOFF PASS at
 both levels at the release bars (`signoff run ... --release`), with every
 part of the project's own checks passed, in 345 minutes
-(`runs/release-1.0.rst`, with each stage's wall time). Every figure below is
+(`runs/release-1.0.rst`, with each stage's wall time). The commits after
+it change the flow's thread counts and job order, not its layout
+(`runs/run-time.rst`), and the records. Every figure below is
 from that release run (the tile's sign-off `tile`, the top's `dpd`, flat
 timing, scan shift and SLVT share of the same run). They equal those of the
 layouts first built in steps and signed off as runs `tile5` and `dpd8`,
@@ -109,11 +111,18 @@ read-back, earliest clock-to-output included (`make views-check`,
 Open:
 - Run time: the clean release run took 345 minutes (5 h 45 min), inside
   six hours but not well inside, where a clean run is meant to leave a
-  six-hour working session room to spare. Its long steps are
-  the top's global route (51 min), detailed route (74), ECO stage (48, of
-  it about 40 in the incremental route's first two passes) and sign-off
-  (84, most of it the drc deck). Making it faster changes the layout,
-  which would then be closed and signed off again.
+  six-hour working session room to spare. Since the release, the routers
+  run at more threads, the top's clock tree starts as soon as the tile's
+  slow and fast views exist, and the top's final reports run beside its
+  sign-off (`runs/run-time.rst`); the routing steps whose thread counts
+  changed were run again on the signed-off inputs and gave the same
+  databases byte for byte (the top's detailed route in 59 minutes instead
+  of 74). The expected clean run is about 300 minutes, an estimate: no
+  clean run of the current commit has been measured. The long steps left
+  are the top's global route (51 min), detailed route (59), ECO stage (48,
+  of it about 40 in its incremental route) and sign-off (about 80, most of
+  it the drc deck); shortening those changes the layout, which would then
+  be closed and signed off again.
 - The top's global-route database `5_1_grt.odb` is not repeatable byte for
   byte (one 819 kB stretch differs; its DEF, route guides, access points
   and log are equal, and the detailed route that reads it is byte for byte
