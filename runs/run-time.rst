@@ -119,7 +119,11 @@ Thread counts
 
    The tile's runs shared the machine with other runs, and the top's ECO
    stage ran beside its global route, so only the top's detailed route gives
-   a time. So the tile's global and detailed route now run at 14 threads
+   a time. In the partial clean run below, the tile's global route at 14
+   threads wrote a database 36 bytes shorter than the signed-off one, with
+   the same route guides, and its detailed route at 14 threads read it and
+   gave the signed-off ``5_route.odb`` byte for byte, and so did every tile
+   database and view after it. So the tile's global and detailed route now run at 14 threads
    (``TILE_ROUTE_THREADS``), where their pin access and detailed routing
    use them, and the top's detailed route and ECO stage at 15
    (``DPD_ROUTE_THREADS``). The top's global route stays at 8: its database
@@ -132,9 +136,14 @@ Thread counts
 Order of the jobs
    ``make signoff`` names the top's layout (``dpd-layout``: final database
    and GDS) before the tile's phase among its prerequisites, so that make
-   gives the top's clock tree a job slot as soon as the tile's slow and fast
-   views exist. In the release run the tree waited 2.6 minutes for the
-   tile's typical view and reports.
+   walks the top's chain first. With two job slots (``make -j2``) that is
+   not enough: when the tile's slow and fast views are written, make
+   refreshes their content stamps, each a job of its own, and the tile's
+   typical view and reports take the two slots meanwhile. The top's tree
+   then waited 2.6 minutes in the release run and 2.8 in the partial run
+   below. The clean run now uses three slots (``make -j3 signoff``), so that
+   the tile's short steps (views, reports, picture) have a slot beside the
+   tile's and the top's chains; no run has used three slots yet.
 
 Final reports beside the sign-off
    The top's final timing reports and picture (6.9 min in the release run)

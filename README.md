@@ -162,7 +162,7 @@ the installed `signoff` command, which the project does not contain.
 | `make dpd-ir` | the flow's own static drop of a placed stage, fed from the bumps (`DPD_IR_STAGE`, default `4_place`) |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/`, and their read-back |
 | `make reset-random` | reset at its minimum length from randomized registers, seeds in the log |
-| `make -j2 signoff` | both levels to GDS (the top's front end beside the tile's tree and routing), `signoff` on each, and the project's own checks (`flow/signoff.sh`: the tile's phase beside the top's routing, the top's phase, with the top's final reports, once the top's database and GDS exist); `SIGNOFF_RELEASE=1` judges both levels at the release bars, `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make -j3 signoff` | both levels to GDS (the top's front end beside the tile's tree and routing), `signoff` on each, and the project's own checks (`flow/signoff.sh`: the tile's phase beside the top's routing, the top's phase, with the top's final reports, once the top's database and GDS exist); `SIGNOFF_RELEASE=1` judges both levels at the release bars, `SIGNOFF_RECORD=1` renews `runs/signoff.csv`; three make jobs, so that the top's clock tree need not wait for the tile's typical view and reports |
 | `make scan-shift-tile`, `make scan-shift-dpd`, `make reset-x` | scan shift through every chain, four-state reset run |
 | `make flat-timing`, `make vt-share` | flat timing across the hierarchy, SLVT share |
 | `signoff run signoff/dpd.toml --only bench --out build/signoff/bench` | the testbench under sign-off |
