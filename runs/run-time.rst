@@ -40,11 +40,12 @@ The top's global-route stage (51.3 min)
    legalisation and incremental global route       1.9
    ==============================================  ========
 
-   Only pin access uses more than one core: the process averaged about 2
-   cores over the stage. Repair on global-route parasitics is slow because
-   each change reroutes its nets incrementally; 459 of the 589 nets that
-   ``repair_design`` mended were over its 150 um wire limit on their global
-   routes, which placement's estimate had kept under it.
+   Pin access is the part that runs on every thread: the process averaged
+   about 2 cores over its first 33 minutes, pin access included. Repair
+   here routes each change's nets again incrementally. On the global routes
+   ``repair_design`` found 459 wires over its 150 um limit and 355 slew
+   violations, which the same repair with the same limits on placement's
+   estimate, after placement and after the tree, had left.
 
 The top's detailed route (73.8 min, 14 threads)
    Pin access 2.4 min, then passes of 25.3, 31.7, 9.0 and 3.3 min (16,489,
@@ -56,11 +57,12 @@ The ECO stage (47.6 min)
    or moved, 2,546 nets to route again) and its incremental global route
    about 3. Its detailed route took 41.2 min: pin access 2.5, then passes of
    18.0 and 19.7 min (6,844 and 514 violations after them) and three short
-   ones. The router's first three passes route only the nets without wires
-   in an incremental run, but each visits every region of the die, so that
-   even a route with nothing to do takes about 13 minutes here; the first
-   pass's violations lie all over the die, so the second visits most
-   regions again.
+   ones. In an incremental run the router's first three passes leave the
+   nets that have wires alone, but the first visits every region of the
+   die, and each later pass every region with a violation: an incremental
+   route with nothing to route took about 13 minutes here
+   (``flow/dpd/eco.tcl``), and the first pass's violations lie all over the
+   die, so the second visits most regions again.
 
 The top's sign-off (83.5 min, ``-j 13``)
    From the times of its own files: extraction 0.6 to 12.5 min; the drc
@@ -77,16 +79,16 @@ at FF (on the extraction of the routed top), 212 are tile inputs. On one of
 them, ``u_scheduler.x_ext_q[47]`` into tile 2's ``x_ext_q[7]``, the
 global-route estimate read +17.1 ps and the extraction -29.2 ps: the
 register tree's clock reached the launching flop 25.2 ps earlier once
-extracted (302.6 to 277.4 ps; its nets' capacitance is about 30% lower
-extracted than estimated), tile 2's clock pin 9.2 ps later (250.2 to
-259.4 ps, on the long tap wire over the tiles, whose capacitance is higher
-extracted), and the data 11 ps earlier. Over the 146 such endpoints that
-both readings list, the extraction read a median of 24.3 ps less hold slack
+extracted (302.6 to 277.4 ps; the loads of the tree's nets on that path
+are 2 to 36% lower extracted than estimated), tile 2's clock pin 9.2 ps
+later (250.2 to 259.4 ps; the long tap wires over the tiles carry 8 and 26%
+more load extracted), and the data 11 ps earlier. Over the 146 such endpoints that
+both readings list (the estimate's list holds those under 40 ps), the extraction read a median of 24.3 ps less hold slack
 than the estimate (5.4 to 46.3). The 23 setup misses that the ECO stage
 mended lie on paths from the tiles into the hub, which the same skew costs
-setup. So the estimate that the tree is balanced on, and that global-route
-repair works on, clocks the tiles about 30 ps early against the top's
-registers compared with the extracted layout. Balancing the tree to the
+setup. So the estimates that the tree is balanced on and that global-route repair
+works on clock the tiles early against the top's registers, by 34 ps on
+that path, compared with the extracted layout. Balancing the tree to the
 extracted skew would move most of the ECO stage's hold buffers to global
 routing, and leave the ECO stage's detailed route little to route again; it
 changes the layout, which would then be closed and signed off again. It is
@@ -110,7 +112,8 @@ Thread counts
                                                                    73.8 in the release run
    top ECO stage (repair step)     14              15              ``5_3_eco.odb`` equal
    top global route and repair     8               15              database differs in bytes
-                                                                   (26 M of 92.8 M, 8 bytes
+                                                                   (26 million of 92.8
+                                                                   million, 8 bytes
                                                                    shorter); DEF, route
                                                                    guides, the 184,699
                                                                    preferred access points
@@ -123,9 +126,9 @@ Thread counts
    threads wrote a database 36 bytes shorter than the signed-off one, with
    the same route guides, and its detailed route at 14 threads read it and
    gave the signed-off ``5_route.odb`` byte for byte, and so did every tile
-   database and view after it. So the tile's global and detailed route now run at 14 threads
-   (``TILE_ROUTE_THREADS``), where their pin access and detailed routing
-   use them, and the top's detailed route and ECO stage at 15
+   database and view after it. So the tile's global and detailed route
+   now run at 14 threads (``TILE_ROUTE_THREADS``), where their pin access
+   and detailed routing use them, and the top's detailed route and ECO stage at 15
    (``DPD_ROUTE_THREADS``). The top's global route stays at 8: its database
    is not repeatable byte for byte at one thread count either (the release
    run's differed from the signed-off one in one 819 kB stretch), and the
@@ -155,19 +158,61 @@ Sign-off cores
    The top's sign-off runs at ``-j 14``: its scan shift (one core) and, for
    the first minutes, its floorplan check and final reports run beside it.
 
+A partial clean run
+-------------------
+
+A fresh clone of commit ``29c0347`` (thread counts and job order as above,
+with two job slots) ran ``make -j2 signoff SIGNOFF_RELEASE=1`` from an
+empty build folder, alone on the machine, on 2026-12-27 from 06:39 UTC; it was stopped
+after the top's global route (117.7 min) for lack of time. Stage times by ``flow/stage_times.py`` (minutes from the
+start):
+
+========================================  ==============  ==============
+stage                                     this run        release run
+========================================  ==============  ==============
+tile global route (14 threads)            7.5 to 13.6     9.0 to 18.8
+tile detailed route (14 threads)          13.6 to 35.5    18.8 to 55.3
+tile slow and fast views                  38.8            59.0
+top placement (beside the tile)           10.6 to 25.7    12.6 to 29.7
+top clock tree and its repair             41.6 to 57.3    61.6 to 73.4
+tile sign-off (``-j 6``, beside the top)  41.6 to 77.7    61.7 to 91.9
+top global route                          57.3 to 117.7   73.4 to 124.7
+========================================  ==============  ==============
+
+The tile's routed views came 20 minutes earlier, but the top's tree, its
+repair and above all its global route took longer than in the release run
+(15.6 against 11.8 minutes, and 60.4 against 51.3): they run on one core,
+beside the tile's sign-off, and the global router's own time was 20.9
+minutes here, 16.4 in the release run and 14.7 in the timed run above. The
+run was 7 minutes ahead of the release run when it was stopped. Single-core
+steps on this machine vary by 10 to 25% from run to run with what runs
+beside them.
+
+Every database and view that this run wrote equalled the signed-off one:
+the tile's ``1_synth.v``, ``4_place.odb``, ``4_cts.odb``, ``5_route.odb``,
+``6_final.odb``, ``6_final.def``, ``6_final.v``, LEF and three Liberty
+views byte for byte (its ``5_1_grt.odb`` 36 bytes shorter with the same
+route guides, its GDS equal record for record but for 79 header dates,
+``flow/check/gds_same.py``), and the top's ``1_synth.v``, ``3_pdn.odb``,
+``4_place.odb`` and ``4_cts.odb`` byte for byte, its global route with the
+same route guides and figures (worst -44.91 / +11.08 ps, TNS -811.24 ps)
+in a database that differs in bytes, as the release run's did. The tile's
+sign-off in this run: SIGNOFF PASS, 28 passed with ``--release``, record 17
+of 17 within bounds; the slice, tile scan shift and both reset checks
+passed.
+
 Expected clean run
 ------------------
 
-From the release run's stage times, with the top's detailed route as
-measured above and the rest estimated: the tile to its views about 44
-minutes (its pin access twice at 14 threads instead of 8, its detailed
-route about 20 minutes instead of 36.5 beside the top's placement), the
-top's tree from then on (11.8), global route (51.3), detailed route (59.2),
-ECO stage with its clock step and extraction (49.2, its detailed route
-perhaps a few minutes shorter at 15 threads), final database and GDS (1.1), sign-off (about 80 at 14 cores) and
-flat timing (5.9): about 300 minutes, against 345.5. This is an estimate,
-not a measured run; a clean run of the current commit from an empty build
-folder is the measure, and is open.
+From the partial run to the top's global route (117.7 minutes; about 3
+less with three job slots), the top's detailed route as measured alone
+(59.2), the release run's ECO stage with its clock step and extraction
+(49.2, its detailed route perhaps a few minutes shorter at 15 threads),
+final database and GDS (1.1), sign-off (83.5 at 13 cores in the release
+run, perhaps 80 at 14) and flat timing (5.9): about 310 minutes, against
+345.5, with the 10 to 25% spread of the single-core steps on top. This is
+an estimate, not a measured run; a clean run of the current commit from an
+empty build folder is the measure, and is open.
 
 What is left for the run time
 -----------------------------

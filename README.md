@@ -117,7 +117,7 @@ Open:
   sign-off (`runs/run-time.rst`); the routing steps whose thread counts
   changed were run again on the signed-off inputs and gave the same
   databases byte for byte (the top's detailed route in 59 minutes instead
-  of 74). The expected clean run is about 300 minutes, an estimate: no
+  of 74). The expected clean run is about 310 minutes, an estimate: no
   clean run of the current commit has been measured. The long steps left
   are the top's global route (51 min), detailed route (59), ECO stage (48,
   of it about 40 in its incremental route) and sign-off (about 80, most of
