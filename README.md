@@ -88,7 +88,10 @@ on at most 14 threads, and each writes its log to `build/ci-*.log`. A full
 passed all 9 checks in 1,027 s (17 minutes), alone on the machine. The
 top's synthesis with the tile's views, its early sign-off and its
 floorplan and grid are the longest chain (251, 66 and 484 s), and the
-top's function checks the longest single check (550 s).
+top's function checks the longest single check (550 s). `make ci` on a
+fresh clone of commit 771682f with an empty build folder and an empty HOME
+passed all 9 checks in 1,350 s, beside the end of another run for its first
+7 minutes.
 
 Closed: the specification, interface and review table; the bit-exact model
 and schedule; the full RTL at full size; the testbench (eleven runs, all
