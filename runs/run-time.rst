@@ -7,6 +7,8 @@ inside six hours, but not well inside, where a clean run is meant to leave
 a six-hour working session room to spare. This record finds where that time
 went, and gives what was changed after the release to shorten the run
 without changing the layout, with the runs that show the layout unchanged.
+The clean run of the commit with those changes took 322 min 33 s (section
+The clean run of 61a67be).
 Every run here read the databases of the signed-off layout (the tile's
 ``tile5``, the top's ``dpd8``), which the release run rebuilt byte for byte.
 
@@ -146,7 +148,8 @@ Order of the jobs
    then waited 2.6 minutes in the release run and 2.8 in the partial run
    below. The clean run now uses three slots (``make -j3 signoff``), so that
    the tile's short steps (views, reports, picture) have a slot beside the
-   tile's and the top's chains; no run has used three slots yet.
+   tile's and the top's chains. In the clean run of 61a67be (below) the top's
+   tree started at 40.3 minutes, as the tile's last view was written.
 
 Final reports beside the sign-off
    The top's final timing reports and picture (6.9 min in the release run)
@@ -201,18 +204,46 @@ sign-off in this run: SIGNOFF PASS, 28 passed with ``--release``, record 17
 of 17 within bounds; the slice, tile scan shift and both reset checks
 passed.
 
-Expected clean run
-------------------
+The clean run of 61a67be
+------------------------
 
-From the partial run to the top's global route (117.7 minutes; about 3
-less with three job slots), the top's detailed route as measured alone
-(59.2), the release run's ECO stage with its clock step and extraction
-(49.2, its detailed route perhaps a few minutes shorter at 15 threads),
-final database and GDS (1.1), sign-off (83.5 at 13 cores in the release
-run, perhaps 80 at 14) and flat timing (5.9): about 310 minutes, against
-345.5, with the 10 to 25% spread of the single-core steps on top. This is
-an estimate, not a measured run; a clean run of the current commit from an
-empty build folder is the measure, and is open.
+A fresh clone of commit ``61a67be`` ran ``make -j3 signoff
+SIGNOFF_RELEASE=1`` from an empty build folder, alone on the machine, on
+2026-12-27 from 09:15 UTC, to SIGNOFF PASS at both levels with every part
+of ``make signoff`` passed, in 322 min 33 s (``runs/release-1.1.rst``,
+with each stage's wall time and the byte comparison against the signed-off
+layout; every database, netlist, DEF and view equal but the two
+global-route databases, whose guides and next stages are equal).
+
+========================================  ==============  ==============
+stage                                     this run        release run
+========================================  ==============  ==============
+tile slow and fast views                  40.2            59.0
+top clock tree and its repair             40.3 to 50.2    61.6 to 73.4
+tile sign-off (``-j 6``, beside the top)  42.8 to 67.3    61.7 to 91.9
+top global route                          50.2 to 95.9    73.4 to 124.7
+top detailed route (15 threads; 14)       95.9 to 173.3   124.8 to 198.5
+top ECO stage, clock step, extraction     173.5 to 233.8  198.7 to 247.9
+top final database, GDS (reports apart)   234.5           255.3
+top sign-off (``-j 14``; ``-j 13``)       235.2 to 316.8  255.9 to 339.4
+flat timing (SS, TT, FF; SS, FF)          317.0 to 322.5  339.6 to 345.5
+========================================  ==============  ==============
+
+The front of the chain gained what was expected of it (28.8 minutes to the
+end of the top's global route). The top's detailed route and ECO stage
+did not: the router's processor time for the same passes (the same
+violation counts after each, the same databases) was 15 h 38 min in this
+run against 12 h 16 min in the 15-thread run alone on the signed-off
+global route, and 11 h 12 min against 8 h 30 min for the ECO stage's
+incremental route in the release run; early in this run, the tile's
+detailed route took 3 h 10 min against 3 h 28 min. The cores were about a
+quarter slower while the top routed, with no steal time in
+``/proc/stat``. At the speeds of those other runs the clean run would have
+taken about 293 minutes (detailed route 59, ECO stage 48), an estimate.
+So the run time on this machine spreads by tens of minutes with the
+machine's speed, and a clean run that is to fit well inside six hours
+needs a flow that is shorter in the work it does, not only in its
+arrangement.
 
 What is left for the run time
 -----------------------------

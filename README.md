@@ -20,23 +20,23 @@ is `runs/tile_route.png`.
 
 ## Targets
 
-**Release 1.0 is commit `217d368`.** A fresh clone of it with an empty
-build folder ran `make -j2 signoff SIGNOFF_RELEASE=1` to SIGNOFF PASS at
+**Release 1.1 is commit `61a67be`.** A fresh clone of it with an empty
+build folder ran `make -j3 signoff SIGNOFF_RELEASE=1` to SIGNOFF PASS at
 both levels at the release bars (`signoff run ... --release`), with every
-part of the project's own checks passed, in 345 minutes
-(`runs/release-1.0.rst`, with each stage's wall time). The commits after
-it change the flow's thread counts and job order, not its layout
-(`runs/run-time.rst`), and the records. Every figure below is
-from that release run (the tile's sign-off `tile`, the top's `dpd`, flat
-timing, scan shift and SLVT share of the same run). They equal those of the
-layouts first built in steps and signed off as runs `tile5` and `dpd8`,
-since the release run rebuilt the same tile and top: every database,
-netlist, DEF and view compared is byte for byte equal but the top's
-global-route database (equal in content, see Open), and the GDS equal
-record for record but for header dates (`runs/release-1.0.rst`, section
-The same layout as the signed-off one). The tile is its third layout (RTL
-`666fbbb`), the top its fourth, finished by the ECO stage
-(`runs/dpd-closure-classes.rst`).
+part of the project's own checks passed, in 322 minutes
+(`runs/release-1.1.rst`, with each stage's wall time). Its layout is that of
+release 1.0 (commit `217d368`, 345 minutes, `runs/release-1.0.rst`): the
+commits between them change the flow's thread counts and job order, not its
+layout (`runs/run-time.rst`). Both release runs rebuilt the layouts first
+built in steps and signed off as runs `tile5` and `dpd8`: every database,
+netlist, DEF and view compared is byte for byte equal but the two levels'
+global-route databases (equal in route guides, see Open), and the GDS equal
+record for record but for header dates (`runs/release-1.1.rst`, section
+The same layout as the signed-off one). Every figure below is from the
+release 1.0 run; the release 1.1 run gave the same figures (every figure
+of both levels' `report.json` equal but the RTL simulation's run time, and
+flat timing the same slacks). The tile is its third layout (RTL `666fbbb`), the top its fourth,
+finished by the ECO stage (`runs/dpd-closure-classes.rst`).
 
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
@@ -59,12 +59,12 @@ The same layout as the signed-off one). The tile is its third layout (RTL
 | top's own logic | at most 54,000 (1.5 times the locked 36,000) | 45,493 cells synthesized, 51,267 placed and routed | sign-off, size and placement |
 | power | | tile 22.11 mW; top 265.8 mW at SS on the workload run | sign-off, power |
 | slew and capacitance | at most 320 ps, 23.04 fF | top: worst slew 315.3 ps SS, 0 pins over; worst load 17.45 fF | sign-off, electrical |
-| sign-off | SIGNOFF PASS at both levels | release run: tile PASS, 28 checks passed; top PASS, 30 checks passed (record included); both with `--release`; `signoff/pending` is empty | `runs/release-1.0.rst` |
+| sign-off | SIGNOFF PASS at both levels | release runs 1.0 and 1.1: tile PASS, 28 checks passed; top PASS, 30 checks passed (record included); both with `--release`; `signoff/pending` is empty | `runs/release-1.0.rst`, `runs/release-1.1.rst` |
 
 ## What is closed and what is open
 
-Release 1.0 (commit `217d368`) is declared: its clean `make signoff` from
-an empty build folder reached SIGNOFF PASS at both levels at the release
+Release 1.1 (commit `61a67be`, the layout of release 1.0, commit `217d368`)
+is declared: its clean `make signoff` from an empty build folder reached SIGNOFF PASS at both levels at the release
 bars, and every part of the project's own checks passed. The RTL was frozen at commit b6fd616; one change followed, at
 commit 666fbbb (the hub registers the tiles' θ requests, because that path
 missed setup on the routed top). The outline follows the tile's synthesized cells at 60% utilization and is
@@ -112,21 +112,21 @@ read-back, earliest clock-to-output included (`make views-check`,
 (`runs/tile-slices.rst`); the integration notes (`doc/integration.rst`).
 
 Open:
-- Run time: the clean release run took 345 minutes (5 h 45 min), inside
-  six hours but not well inside, where a clean run is meant to leave a
-  six-hour working session room to spare. Since the release, the routers
-  run at more threads, the top's clock tree starts as soon as the tile's
-  slow and fast views exist, and the top's final reports run beside its
-  sign-off (`runs/run-time.rst`); the routing steps whose thread counts
-  changed were run again on the signed-off inputs and gave the same
-  databases byte for byte (the top's detailed route in 59 minutes instead
-  of 74). The expected clean run is about 310 minutes, an estimate: no
-  clean run of the current commit has been measured. The long steps left
-  are the top's global route (51 min), detailed route (59), ECO stage (48,
-  of it about 40 in its incremental route) and sign-off (about 80, most of
-  it the drc deck); shortening those changes the layout, which would then
-  be closed and signed off again.
-- The top's global-route database `5_1_grt.odb` is not repeatable byte for
+- Run time: the clean run of release 1.1 took 322 minutes (5 h 23 min;
+  release 1.0: 345), inside six hours but not well inside, where a clean
+  run is meant to leave a six-hour working session room to spare. Its
+  front, to the end of the top's global route, came 29 minutes earlier
+  than in release 1.0; its top detailed route and ECO stage took longer,
+  as the machine's cores were about a quarter slower while they ran (the
+  router's processor time for the same passes, `runs/run-time.rst`,
+  section The clean run of 61a67be), so at the earlier runs' speeds it
+  would have taken about 293 minutes (an estimate). The long steps are the
+  top's global route (46 min), detailed route (77), ECO stage (58, most of
+  it its incremental route) and sign-off (82, most of it the drc deck);
+  shortening those changes the layout, which would then be closed and
+  signed off again.
+- The global-route databases `5_1_grt.odb` of the top (8 threads) and the
+  tile (14 threads) are not repeatable byte for
   byte (one 819 kB stretch differs; its DEF, route guides, access points
   and log are equal, and the detailed route that reads it is byte for byte
   equal).
