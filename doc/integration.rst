@@ -29,7 +29,9 @@ applicable. Both were first built and signed off in steps; release 1.0
 (commit ``217d368``) then rebuilt the same layouts in one clean ``make
 signoff`` from an empty build folder and signed both levels off at the
 release bars with the same figures (run record Release 1.0, section
-The same layout as the signed-off one). The hand-off
+The same layout as the signed-off one), and release 1.1 (commit
+``61a67be``, the same layout built by a faster arrangement of the flow)
+did so again (run record Release 1.1). The hand-off
 views of this layout are in ``build/views/`` (section Hand-off views).
 
 Outline
