@@ -103,8 +103,9 @@ tile's views timed with their derates and the top's clock slew
 (`runs/timing-views.rst`); the tile's sign-off; the top's sign-off on its
 fourth layout as finished by the ECO stage of commit 73af880, every class
 (slack, electrical, ir, clocks, routing, drc, lvs, power and goals among
-them); flat timing in both modes at SS and FF (in the release run) and at
-TT (on its sign-off, after it), the SLVT share, scan shift
+them); flat timing in both modes at SS, TT and FF (inside the release 1.1
+run's `make signoff`; release 1.0's ran SS and FF, and TT on its
+sign-off afterwards), the SLVT share, scan shift
 through all 8 chains and the floorplan checks on the same layout; the
 hand-off views of both levels of the signed-off layout with their
 read-back, earliest clock-to-output included (`make views-check`,
