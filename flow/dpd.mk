@@ -136,7 +136,7 @@ $(DPD_DIR)/4_cts.odb: $(DPD_DIR)/4_place.odb \
 	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/cts_repair.tcl 2>&1 | tee $(DPD_DIR)/logs/4_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
 
 # global routing and repair
-$(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl) $(DPD_SCRIPTS)
+$(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl flow/dpd/layer_rc.tcl) $(DPD_SCRIPTS)
 	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 # detailed routing
@@ -151,6 +151,18 @@ $(DPD_DIR)/5_3_clock.odb: $(DPD_DIR)/5_route.odb $(call content,flow/dpd/eco.tcl
 $(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl flow/dpd/slow_wires.tcl) $(DPD_SCRIPTS)
 	EXTRACT_STAGE=5_3_clock CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/extract.tcl 2>&1 | tee $(DPD_DIR)/logs/5_3_extract.log; test $${PIPESTATUS[0]} -eq 0
 	ECO_STEP=repair $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# fit the global-route estimate's layer values to the routed top
+# Not part of the chain: it rewrites flow/dpd/layer_rc.tcl from the built
+# top's global route and the extraction before its ECO stage, and the
+# commit that takes the new file names the run in its header through
+# RC_SOURCE.
+.PHONY: dpd-layer-rc
+RC_SOURCE ?= the top built in $(DPD_DIR)
+dpd-layer-rc: $(DPD_DIR)/5_3_eco.odb
+	RC_SPEF=$(DPD_DIR)/5_3_clock.spef RC_OUT=$(DPD_DIR)/reports/rc_sample.csv CORNERS="SS FF" \
+	  $(DPD_OPENROAD) flow/dpd/rc_sample.tcl 2>&1 | tee $(DPD_DIR)/logs/rc_sample.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) flow/dpd/rc_fit.py $(DPD_DIR)/reports/rc_sample.csv --source "$(RC_SOURCE)" --out flow/dpd/layer_rc.tcl
 
 # fill, final database, DEF and netlist
 $(DPD_DIR)/6_final.odb: $(DPD_DIR)/5_3_eco.odb $(call content,flow/dpd/final.tcl)
