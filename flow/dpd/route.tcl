@@ -87,6 +87,23 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/rep
 check_placement -verbose
 global_connect
 
+# repair setup again on the rerouted estimate
+# The hold buffers' legalisation and the incremental route change the wires
+# that setup repair saw: with the fitted layer values, the rerouted estimate
+# read scan_out[1] from tile 1 at -17.3 ps, the one endpoint under zero,
+# which the ECO stage's sizing then left at -3.7 ps on the extraction. A
+# second setup repair on the rerouted estimate took out one of its
+# repeaters (+34.7 ps), and one more incremental route takes in what it
+# changed.
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_setup.rpt
+check_placement -verbose
+global_connect
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
