@@ -7,8 +7,9 @@
 # fits the layers' resistance and capacitance per micron to it and writes
 # flow/dpd/layer_rc.tcl. The method is the kit's own correlation of
 # estimates with extraction; its layer values, fitted on other designs,
-# estimated the top's short nets 25 to 30% heavier than extracted and the
-# long clock wires over the tiles up to 26% lighter (runs/run-time.rst).
+# estimated the top's nets under 10 um 52% heavier in total than extracted
+# and the long clock wires over the tiles up to 22% lighter
+# (runs/gr-estimate.rst).
 #
 # DPD_DIR holds the global-route database (5_1_grt.odb) and RC_SPEF the
 # extraction of the routed top before its ECO stage, whose nets are the

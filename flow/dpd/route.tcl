@@ -27,7 +27,7 @@ set_global_routing_layer_adjustment M6-M7 0.1
 # 52% heavy in total (the global route's M2 length is 1.7 times the
 # router's) and the long clock wires over the tiles light, and left 541
 # hold buffers and a 41-minute incremental route to the ECO stage
-# (runs/run-time.rst). The fit (flow/dpd/rc_fit.py) brings the short nets'
+# (runs/gr-estimate.rst). The fit (flow/dpd/rc_fit.py) brings the short nets'
 # total to within 1% and the hold slack of the top's own endpoints to within
 # 1 ps of the extraction.
 source flow/dpd/layer_rc.tcl
