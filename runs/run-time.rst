@@ -256,3 +256,18 @@ deck. A tree balanced to the extracted skew would move most of the ECO
 stage's hold repair at the tile inputs to global routing, and leave the ECO
 stage's detailed route less to route again; that changes the layout, which
 would then be closed and signed off again.
+
+After release 1.1: the global-route estimate
+--------------------------------------------
+
+The ECO stage's hold buffers come from the global-route estimate, which
+read the tiles' inputs about 25 ps better than the extraction. From commit
+``7d2b859`` the top's global-route stage estimates with layer values
+fitted to the top's own extraction, with a hold allowance at the tiles'
+clock pins for the part that the fit cannot hold, and (commit ``c5295f3``)
+repairs setup again after its reroute. This changed the top's layout from
+its global route on; the record is ``runs/gr-estimate.rst``. The ECO
+stage's repair shrank (70 hold buffers against 541), but its incremental
+route stopped on DRT-1231 nine minutes into its first pass, which ran at
+release 1.1's pace; commit ``34bbe8d`` put the global route back to
+release 1.1's. No clean run was made.

@@ -38,6 +38,14 @@ of both levels' `report.json` equal but the RTL simulation's run time, and
 flat timing the same slacks). The tile is its third layout (RTL `666fbbb`), the top its fourth,
 finished by the ECO stage (`runs/dpd-closure-classes.rst`).
 
+After release 1.1, commits `7d2b859` and `c5295f3` tried a top global
+route on wires estimated with layer values fitted to the top's own
+extraction (`runs/gr-estimate.rst`); neither layout reached a final
+database (the second stopped in the ECO stage's incremental route on
+DRT-1231), and commit `34bbe8d` put the global route back to release
+1.1's. The flow at this commit builds release 1.1's layout: its chain's
+scripts and make rules are those of `61a67be`, plus tools outside the chain.
+
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
 | capture of both bands, N = 16 | at most 12,000 cycles | 11,773 | bench run `workload` |
@@ -113,6 +121,14 @@ read-back, earliest clock-to-output included (`make views-check`,
 (`runs/tile-slices.rst`); the integration notes (`doc/integration.rst`).
 
 Open:
+- Run time, fitted estimate: with the global route's estimate fitted to
+  the extraction, the ECO stage's repair shrank from 541 hold buffers and
+  583 changed cells to 70 and 151, but its incremental route stopped on
+  DRT-1231 (a flop's scan-enable pin left without an access point), and
+  in the 9 minutes it ran its first pass was no faster than release
+  1.1's: that pass visits the whole die, and its violations come mostly
+  from the rerouted neighbours of the changed cells
+  (`runs/gr-estimate.rst`). Not in the flow.
 - Run time: the clean run of release 1.1 took 322 minutes (5 h 23 min;
   release 1.0: 345), inside six hours but not well inside, where a clean
   run is meant to leave a six-hour working session room to spare. Its
