@@ -156,9 +156,14 @@ Second layout (commit ``c5295f3``: and setup repair after the reroute)
    Pin regressor_q[60]$_DFFE_PP_/SE does not have access point``. This is
    the failure that the rip-up of the changed cells' neighbours was put in
    for (``flow/dpd/eco.tcl``), on a flop that the rip-up's test for
-   abutting cells did not reach; its cause in this layout was not
-   investigated further. No final database was written, so this layout has
-   no extracted timing after its ECO stage and no sign-off.
+   abutting cells did not reach. A scratch copy of the ECO script (not in
+   the repository) that padded each of the 151 new or resized cells by one
+   site on each side while legalising them (0 placement failures, 868
+   neighbours' nets to route again) stopped on the same error at the same
+   pin, 40% into the same first pass; so the flop's lost access point does
+   not come from a new cell abutting it, and its cause is not found. No
+   final database was written, so this layout has no extracted timing
+   after its ECO stage and no sign-off.
 
    Run time: the first pass of the incremental route ran at the pace of
    release 1.1's (40% of the die after 9 min 14 s, against 9 min 38 s,
