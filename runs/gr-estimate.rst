@@ -160,8 +160,12 @@ Second layout (commit ``c5295f3``: and setup repair after the reroute)
    the repository) that padded each of the 151 new or resized cells by one
    site on each side while legalising them (0 placement failures, 868
    neighbours' nets to route again) stopped on the same error at the same
-   pin, 40% into the same first pass; so the flop's lost access point does
-   not come from a new cell abutting it, and its cause is not found. No
+   pin, 40% into the same first pass. Every cell within 2 um of the flop,
+   in its row and the rows above and below, was already in the routed
+   database before the ECO stage (read from ``5_3_clock.odb`` and the ECO
+   stage's edits), and its scan-enable net kept its wires through the
+   edits; so the flop's lost access point does not come from a new cell
+   beside it, and its cause is not found. No
    final database was written, so this layout has no extracted timing
    after its ECO stage and no sign-off.
 
