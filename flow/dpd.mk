@@ -136,7 +136,7 @@ $(DPD_DIR)/4_cts.odb: $(DPD_DIR)/4_place.odb \
 	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/cts_repair.tcl 2>&1 | tee $(DPD_DIR)/logs/4_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
 
 # global routing and repair
-$(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl) $(DPD_SCRIPTS)
+$(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl flow/dpd/layer_rc.tcl) $(DPD_SCRIPTS)
 	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 # detailed routing

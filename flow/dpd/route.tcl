@@ -21,6 +21,16 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M5 0.3
 set_global_routing_layer_adjustment M6-M7 0.1
+
+# estimate the wires with layer values fitted to the top's own extraction
+# The kit's values, fitted on other designs, estimated the top's short nets
+# 52% heavy in total (the global route's M2 length is 1.7 times the
+# router's) and the long clock wires over the tiles light, and left 541
+# hold buffers and a 41-minute incremental route to the ECO stage
+# (runs/gr-estimate.rst). The fit (flow/dpd/rc_fit.py) brings the short nets'
+# total to within 1% and the hold slack of the top's own endpoints to within
+# 1 ps of the extraction.
+source flow/dpd/layer_rc.tcl
 set_wire_rc -clock -layer M5
 
 # route globally
@@ -48,11 +58,49 @@ repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 150
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
+# Hold at the tiles' inputs is repaired with a further 20 ps allowance.
+# With the fitted layer values, the estimate still reads a median of 14.9 ps
+# (p90 24.0) more hold slack at the 212 tile inputs that the ECO stage
+# repaired than their extraction does: the register tree's channel nets
+# carry less capacitance per micron extracted than the layer values, the
+# long tap wires over the tiles more, and a layer value cannot tell the two
+# apart. The top's own endpoints agree within 1 ps and keep the plain margin.
+# The allowance is the tiles' clock pins' hold uncertainty for this repair
+# only; the ECO stage and sign-off time the extraction with the constraints'
+# own uncertainty.
+set tile_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "dpd_tile"} continue
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  if {$pin eq "NULL"} { error "route: no clock pin on [$inst getName]" }
+  lappend tile_clock_pins $pin
+}
+if {[llength $tile_clock_pins] != 8} { error "route: [llength $tile_clock_pins] tile clock pins, expected 8" }
+# 8 ps is the constraints' own hold uncertainty (constraints/dpd_func.sdc).
+set_clock_uncertainty -hold [expr {8.0 + 20.0}] $tile_clock_pins
 repair_timing -hold -hold_margin 15 -allow_setup_violations
+unset_clock_uncertainty -hold $tile_clock_pins
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
+check_placement -verbose
+global_connect
+
+# repair setup again on the rerouted estimate
+# The hold buffers' legalisation and the incremental route change the wires
+# that setup repair saw: with the fitted layer values, the rerouted estimate
+# read scan_out[1] from tile 1 at -17.3 ps, the one endpoint under zero,
+# which the ECO stage's sizing then left at -3.7 ps on the extraction. A
+# second setup repair on the rerouted estimate took out one of its
+# repeaters (+34.7 ps), and one more incremental route takes in what it
+# changed.
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_setup.rpt
 check_placement -verbose
 global_connect
 
