@@ -7,7 +7,9 @@
 # distance from their buffer gets a BUFx8 at their centre, fed by the tap
 # buffer's wire. A group of one register counts too: in the third layout
 # u_scheduler.op_row[15], alone 33 um from its buffer, read 93.7 ps.
-proc local_clock_buffers {limit_um prefix} {
+# With dry_run set, the groups are listed and counted, and nothing changes
+# (the ECO stage's check, flow/dpd/eco_check.tcl).
+proc local_clock_buffers {limit_um prefix {dry_run 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set dbu [$block getDbUnitsPerMicron]
@@ -36,6 +38,12 @@ proc local_clock_buffers {limit_um prefix} {
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
     if {$distance <= $limit_um} continue
+    if {$dry_run} {
+      puts [format "clock: %s drives %d registers %.1f um away (not buffered)" \
+        [$net getName] [llength $sinks] $distance]
+      incr count
+      continue
+    }
     set buffer [odb::dbInst_create $block $master ${prefix}_buf_$count]
     set local_net [odb::dbNet_create $block ${prefix}_$count]
     $local_net setSigType CLOCK
@@ -51,7 +59,11 @@ proc local_clock_buffers {limit_um prefix} {
       [$net getName] [llength $sinks] $distance [$buffer getName]]
     incr count
   }
-  puts "clock: $count clock buffers beside port register groups"
+  if {$dry_run} {
+    puts "clock: $count port register groups over $limit_um um from their buffer"
+  } else {
+    puts "clock: $count clock buffers beside port register groups"
+  }
   return $count
 }
 
@@ -150,7 +162,8 @@ proc split_clock_wires {limit_um prefix {dry_run 0}} {
 # above TT's on the two pins over 60 ps at TT, and no other pin read over
 # 45 ps at SS. The slow registers of one clock net get a BUFx6f at their
 # centre, fed from that net, unless its driver already stands within 10 um.
-proc slow_clock_buffers {limit_ps prefix} {
+# With dry_run set, the nets are listed and counted, and nothing changes.
+proc slow_clock_buffers {limit_ps prefix {dry_run 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
   set dbu [$block getDbUnitsPerMicron]
@@ -191,6 +204,11 @@ proc slow_clock_buffers {limit_ps prefix} {
       continue
     }
     incr count
+    if {$dry_run} {
+      puts [format "clock: %s, %d register clock pins over %.0f ps, %.1f um from the driver (not buffered)" \
+        [$net getName] [llength $slow] $limit_ps $distance]
+      continue
+    }
     set buffer [odb::dbInst_create $block $master ${prefix}_buf_$count]
     set local_net [odb::dbNet_create $block ${prefix}_$count]
     $local_net setSigType CLOCK
@@ -205,6 +223,10 @@ proc slow_clock_buffers {limit_ps prefix} {
     puts [format "clock: %s, %d register clock pins over %.0f ps, %.1f um from the driver: buffer %s" \
       [$net getName] [llength $slow] $limit_ps $distance [$buffer getName]]
   }
-  puts "clock: $count buffers beside slow register clock pins"
+  if {$dry_run} {
+    puts "clock: $count clock nets with register clock pins over $limit_ps ps"
+  } else {
+    puts "clock: $count buffers beside slow register clock pins"
+  }
   return $count
 }

@@ -67,19 +67,26 @@ unset_case_analysis [get_ports scan_en]
 # apart. The top's own endpoints agree within 1 ps and keep the plain margin.
 # The allowance is the tiles' clock pins' hold uncertainty for this repair
 # only; the ECO stage and sign-off time the extraction with the constraints'
-# own uncertainty.
-set tile_clock_pins {}
+# own uncertainty. The memories' clock pins get the same allowance: on the
+# first fitted layout the estimate read the capture buffer's inputs a median
+# of 10.8 ps (at most 22.8) above their extraction, where six of them were
+# under zero.
+set allowance_pins {}
+set clock_pin_names {dpd_tile clk fakeram_256x128 clk fakeregfile_64x64 {rclk wclk}}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "dpd_tile"} continue
-  set pin [sta::find_pin "[$inst getName]/clk"]
-  if {$pin eq "NULL"} { error "route: no clock pin on [$inst getName]" }
-  lappend tile_clock_pins $pin
+  set master [[$inst getMaster] getName]
+  if {![dict exists $clock_pin_names $master]} continue
+  foreach name [dict get $clock_pin_names $master] {
+    set pin [sta::find_pin "[$inst getName]/$name"]
+    if {$pin eq "NULL"} { error "route: no clock pin $name on [$inst getName]" }
+    lappend allowance_pins $pin
+  }
 }
-if {[llength $tile_clock_pins] != 8} { error "route: [llength $tile_clock_pins] tile clock pins, expected 8" }
+if {[llength $allowance_pins] != 26} { error "route: [llength $allowance_pins] tile and memory clock pins, expected 26" }
 # 8 ps is the constraints' own hold uncertainty (constraints/dpd_func.sdc).
-set_clock_uncertainty -hold [expr {8.0 + 20.0}] $tile_clock_pins
+set_clock_uncertainty -hold [expr {8.0 + 20.0}] $allowance_pins
 repair_timing -hold -hold_margin 15 -allow_setup_violations
-unset_clock_uncertainty -hold $tile_clock_pins
+unset_clock_uncertainty -hold $allowance_pins
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -101,6 +108,30 @@ repair_timing -setup -setup_margin 5 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_setup.rpt
+check_placement -verbose
+global_connect
+
+# repair slew and hold once more on the rerouted estimate
+# Sign-off is to find nothing that the ECO stage would have to route again
+# (flow/dpd/eco.tcl passes the routed database on unchanged when its
+# extraction meets every bar). On the first fitted layout, the last estimate
+# of this stage still read 30 pins over the slew limit that the first repair
+# had met before the hold buffers and the reroutes changed their nets, and
+# two tile inputs at -6.7 ps of hold after the second setup repair. Slew is
+# repaired here with a margin of 25%: on that layout the extraction read the
+# loads of nets over 30 um at a median of 1.11 and at most 1.29 (99th
+# percentile) times their estimated slew, so an estimate within 240 ps
+# extracts within 310.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 150
+set_clock_uncertainty -hold [expr {8.0 + 20.0}] $allowance_pins
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+unset_clock_uncertainty -hold $allowance_pins
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_last.rpt
 check_placement -verbose
 global_connect
 
