@@ -1,0 +1,215 @@
+# Top-level ECO stage, first step: does the routed top need an ECO route?
+#
+# Reads the clock step's database with its extraction at both corners
+# (flow/dpd/extract.tcl) and holds it to the bars that sign-off holds it to,
+# each with a small guard: setup at SS and hold at SS and FF at least 1 ps,
+# every pin 10 ps or more under its slew limit (the cells' 320 ps; the
+# tiles' views set none on their pins, so neither repair nor sign-off holds
+# those to one) and within its capacitance limit, no
+# register clock pin over 60 ps at SS (sign-off allows 60 ps at TT, which on
+# the third layout read 6 to 10% under SS) and no port-register group over
+# 20 um from its clock buffer (the clock-tree stage's rule). Where the routed top meets
+# every bar, the repair step would only add margin, and its incremental
+# route takes about 45 minutes whatever it has to route (runs/run-time.rst):
+# the database passes on as 5_3_eco.odb unchanged.
+#
+# Where only setup or hold misses, threshold-voltage swaps come first: the
+# kit's L, R and SL cells of one function and size have the same outline,
+# pins and blockages (they differ in their implant layers alone), so a swap
+# changes no wire. A hold miss gets its data path's L cells swapped to R,
+# each kept only where the cell's pins keep 1 ps of setup; a setup miss gets
+# its data path's R cells swapped to L, each kept only where they keep 1 ps
+# of hold. No cell is swapped to SL, so the SLVT share stays as it was. If
+# the swaps meet every bar, the swapped database is 5_3_eco.odb; otherwise
+# nothing is written and the repair step (flow/dpd/eco.tcl) works on the
+# clock step's database as before.
+
+source flow/dpd/settings.tcl
+set out $::env(DPD_DIR)
+read_db $out/5_3_clock.odb
+source flow/common/platform.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/dpd_func.sdc
+foreach corner $corners {
+  read_spef -corner $corner $out/5_3_clock.spef
+}
+source flow/dpd/clock_buffers.tcl
+
+set guard_ps 1.0
+set slew_guard_ps 10.0
+set clock_slew_bar_ps 60.0
+set group_bar_um 20.0
+
+# every bar that the routed top misses, as {class figure}
+# Setup is timed with the scan enable low, as sign-off's functional mode
+# holds it; hold with it free, so that the shift mode's scan paths count.
+proc eco_misses {} {
+  set misses {}
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::worst_slack -corner SS -max]
+  if {$setup < $::guard_ps} {
+    lappend misses [list setup [format "SS %.1f ps" $setup]]
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach corner $::corners {
+    set hold [sta::worst_slack -corner $corner -min]
+    if {$hold < $::guard_ps} {
+      lappend misses [list hold [format "%s %.1f ps" $corner $hold]]
+    }
+  }
+  set slew [sta::max_slew_check_slack]
+  set slew_over [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_check_slack]
+  set cap_over [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$slew < $::slew_guard_ps} {
+    lappend misses [list slew [format "worst %.1f ps from the limit, %d pins over" $slew $slew_over]]
+  }
+  if {$cap < 0.0} {
+    lappend misses [list capacitance [format "worst %.2f fF from the limit, %d pins over" $cap $cap_over]]
+  }
+  set slow [slow_clock_buffers $::clock_slew_bar_ps eco_check 1]
+  if {$slow > 0} {
+    lappend misses [list clock "$slow clock nets with register clock pins over $::clock_slew_bar_ps ps"]
+  }
+  set far [local_clock_buffers $::group_bar_um eco_check 1]
+  if {$far > 0} {
+    lappend misses [list clock "$far port register groups over $::group_bar_um um from their buffer"]
+  }
+  return $misses
+}
+
+# the same cell in another threshold-voltage flavour, or "" if there is none
+proc flavour {inst from to} {
+  set name [[$inst getMaster] getName]
+  if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" other]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $other] eq "NULL"} {
+    return ""
+  }
+  return $other
+}
+
+# the worst slack through any pin of an instance, max or min
+# The clock, scan enable and scan input pins are left out: while the scan
+# enable is free, the shift paths are timed against the functional clock,
+# and a swap's setup there is no miss.
+proc cell_slack {inst min_max} {
+  set worst 1e9
+  foreach term [$inst getITerms] {
+    if {[$term getNet] eq "NULL" || [[$term getNet] isSpecial]} continue
+    if {[[$term getMTerm] getName] in {CLK SE SI}} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_$min_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# swap the data-path cells of the endpoints under the guard
+# kind hold: L to R, kept where setup keeps the guard; kind setup: R to L,
+# kept where hold keeps it. Returns the number of swaps kept.
+proc vt_swaps {kind} {
+  set block [ord::get_db_block]
+  if {$kind eq "hold"} {
+    set path_delay min
+    set from L
+    set to R
+    set other max
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    set path_delay max
+    set from R
+    set to L
+    set other min
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  # the endpoints and their data paths' instances, gathered first: the
+  # timer's path objects do not outlive an edit of the netlist
+  set work {}
+  foreach corner [expr {$kind eq "hold" ? $::corners : {SS}}] {
+    foreach path [find_timing_paths -path_delay $path_delay -corner $corner \
+                    -slack_max $::guard_ps -group_path_count 2000 -endpoint_path_count 1] {
+      set names {}
+      foreach point [lreverse [get_property $path points]] {
+        if {[regsub {/[^/]*$} [get_full_name [get_property $point pin]] {} name] && $name ni $names} {
+          lappend names $name
+        }
+      }
+      lappend work [list [get_full_name [$path pin]] $names]
+    }
+  }
+  set kept 0
+  set tried [dict create]
+  foreach item $work {
+    lassign $item endpoint names
+    set end_pin [sta::find_pin $endpoint]
+    if {$end_pin eq "NULL"} {
+      set end_pin [get_ports -quiet [string map {[ \\[ ] \\]} $endpoint]]
+    }
+    regsub {/[^/]*$} $endpoint {} end_inst
+    foreach name $names {
+      if {$name eq $end_inst} continue
+      # the database's names escape brackets
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $tried $name]} continue
+      dict set tried $name 1
+      set original [[$inst getMaster] getName]
+      set swapped [flavour $inst $from $to]
+      if {$swapped eq ""} continue
+      set sta_inst [sta::find_instance $name]
+      replace_cell $sta_inst $swapped
+      if {[cell_slack $inst $other] < $::guard_ps} {
+        replace_cell $sta_inst $original
+        continue
+      }
+      incr kept
+      puts "eco_check: $kind at $endpoint: $name $original -> $swapped"
+      if {$end_pin ne "" && [get_property $end_pin slack_$path_delay] >= $::guard_ps} break
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $kept
+}
+
+proc report_misses {label misses} {
+  if {[llength $misses] == 0} {
+    puts "eco_check: $label, every bar met"
+  }
+  foreach miss $misses {
+    puts "eco_check: $label, [lindex $miss 0] misses: [lindex $miss 1]"
+  }
+}
+
+set misses [eco_misses]
+report_misses extraction $misses
+if {[llength $misses] == 0} {
+  file copy -force $out/5_3_clock.odb $out/5_3_eco.odb
+  puts "eco_check: wrote $out/5_3_eco.odb, the clock step's database unchanged"
+  exit
+}
+set classes [lsort -unique [lmap miss $misses {lindex $miss 0}]]
+if {[llength [lsearch -all -inline -not -regexp $classes {^(setup|hold)$}]] > 0} {
+  puts "eco_check: misses beyond setup and hold; the repair step follows"
+  exit
+}
+set swaps 0
+if {"hold" in $classes} {
+  incr swaps [vt_swaps hold]
+}
+if {"setup" in $classes} {
+  incr swaps [vt_swaps setup]
+}
+set misses [eco_misses]
+report_misses "after $swaps swaps" $misses
+if {[llength $misses] == 0} {
+  write_db $out/5_3_eco.odb
+  puts "eco_check: wrote $out/5_3_eco.odb with $swaps threshold-voltage swaps and the wires unchanged"
+  exit
+}
+puts "eco_check: the swaps leave misses; the repair step follows"
