@@ -177,6 +177,58 @@ proc vt_swaps {kind} {
   return $kept
 }
 
+# swap the drivers of the pins within the slew guard to a faster flavour
+# R goes to L, L to SL; a swap is kept where the driver keeps 1 ps of hold
+# and the pin's slew comes down. The pins are those of the cells (the tiles'
+# pins have no limit): a design limit at the guard lists them, and is then
+# lifted again, so that each pin keeps its library's limit.
+proc slew_swaps {} {
+  set block [ord::get_db_block]
+  unset_case_analysis [get_ports scan_en]
+  set_max_transition [expr {320.0 - $::slew_guard_ps}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
+  set kept 0
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex $line 0]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || ![regsub {/[^/]*$} $name {} inst_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set term [$inst findITerm [lindex [split $name /] end]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set driver ""
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    set driver_name [string map {\\[ [ \\] ]} [$driver getName]]
+    foreach {from to} {R L L SL} {
+      set swapped [flavour $driver $from $to]
+      if {$swapped eq ""} continue
+      set before [get_property $pin slew_max]
+      set original [[$driver getMaster] getName]
+      set sta_inst [sta::find_instance $driver_name]
+      replace_cell $sta_inst $swapped
+      if {[cell_slack $driver min] < $::guard_ps || [get_property $pin slew_max] >= $before} {
+        replace_cell $sta_inst $original
+        break
+      }
+      incr kept
+      puts [format "eco_check: slew at %s (%.1f ps): %s %s -> %s, now %.1f ps" \
+        $name $before $driver_name $original $swapped [get_property $pin slew_max]]
+      if {[get_property $pin slew_max] <= 320.0 - $::slew_guard_ps} break
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $kept
+}
+
 proc report_misses {label misses} {
   if {[llength $misses] == 0} {
     puts "eco_check: $label, every bar met"
@@ -194,12 +246,15 @@ if {[llength $misses] == 0} {
   exit
 }
 set classes [lsort -unique [lmap miss $misses {lindex $miss 0}]]
-if {[llength [lsearch -all -inline -not -regexp $classes {^(setup|hold)$}]] > 0} {
-  puts "eco_check: misses beyond setup and hold; the repair step follows"
+if {[llength [lsearch -all -inline -not -regexp $classes {^(setup|hold|slew)$}]] > 0} {
+  puts "eco_check: misses beyond setup, hold and slew; the repair step follows"
   exit
 }
 set swaps 0
-if {"hold" in $classes} {
+if {"slew" in $classes} {
+  incr swaps [slew_swaps]
+}
+if {"hold" in $classes || "slew" in $classes} {
   incr swaps [vt_swaps hold]
 }
 if {"setup" in $classes} {

@@ -2,6 +2,11 @@
 
 source flow/dpd/settings.tcl
 set out $::env(DPD_DIR)
+# the wall clock at each step, for the run-time record
+proc stamp {label} {
+  puts "route: [clock format [clock seconds] -format %H:%M:%S -gmt 1] $label"
+}
+stamp start
 read_db $out/4_cts.odb
 source flow/common/platform.tcl
 set ::clock_tree_built 1
@@ -35,10 +40,12 @@ set_wire_rc -clock -layer M5
 
 # route globally
 pin_access
+stamp "pin access"
 # The congestion passes stop after 30 and leave what overflow remains to
 # detailed routing; the report shows where it lies. With M2 and M3 held
 # back, 15 passes left 5 gcells over on M5 and M6 above two banks' straps.
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+stamp "global route"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -55,8 +62,10 @@ report_worst_slack -min
 # repair spends itself on that net.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 150
+stamp "slew repair"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_last_gasp
+stamp "setup repair"
 unset_case_analysis [get_ports scan_en]
 # Hold at the tiles' inputs is repaired with a further 20 ps allowance.
 # With the fitted layer values, the estimate still reads a median of 14.9 ps
@@ -86,11 +95,13 @@ if {[llength $allowance_pins] != 26} { error "route: [llength $allowance_pins] t
 # 8 ps is the constraints' own hold uncertainty (constraints/dpd_func.sdc).
 set_clock_uncertainty -hold [expr {8.0 + 20.0}] $allowance_pins
 repair_timing -hold -hold_margin 15 -allow_setup_violations
+stamp "hold repair"
 unset_clock_uncertainty -hold $allowance_pins
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
+stamp "incremental route"
 check_placement -verbose
 global_connect
 
@@ -105,9 +116,11 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max
 repair_timing -setup -setup_margin 5 -skip_last_gasp
+stamp "setup repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_setup.rpt
+stamp "incremental route"
 check_placement -verbose
 global_connect
 
@@ -122,16 +135,26 @@ global_connect
 # loads of nets over 30 um at a median of 1.11 and at most 1.29 (99th
 # percentile) times their estimated slew, so an estimate within 240 ps
 # extracts within 310.
+#
+# Hold goes first and slew last: on the second fitted layout, a hold buffer
+# that this repair put in after the slew repair read 321.6 ps at its input
+# on the last estimate. Wires here stop at 80 um: three one-load nets of 89
+# to 99 um from x1 to x3 drivers read 320 to 359 ps at their loads once
+# extracted (1.3 to 1.8 times their estimate), and two of them stayed over
+# the limit.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 150
 set_clock_uncertainty -hold [expr {8.0 + 20.0}] $allowance_pins
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 unset_clock_uncertainty -hold $allowance_pins
+stamp "last hold repair"
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 80
+stamp "last slew repair"
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_last.rpt
+stamp "incremental route"
 check_placement -verbose
 global_connect
 
@@ -162,4 +185,5 @@ foreach net [[ord::get_db_block] getNets] {
 close $long_nets
 write_guides $out/route.guide
 write_db $out/5_1_grt.odb
+stamp "written"
 puts "route: wrote $out/5_1_grt.odb"
