@@ -136,27 +136,21 @@ $(DPD_DIR)/4_cts.odb: $(DPD_DIR)/4_place.odb \
 	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/cts_repair.tcl 2>&1 | tee $(DPD_DIR)/logs/4_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
 
 # global routing and repair
-$(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl flow/dpd/layer_rc.tcl) $(DPD_SCRIPTS)
+$(DPD_DIR)/5_1_grt.odb: $(DPD_DIR)/4_cts.odb $(call content,flow/dpd/route.tcl) $(DPD_SCRIPTS)
 	CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 # detailed routing
 $(DPD_DIR)/5_route.odb: $(DPD_DIR)/5_1_grt.odb $(call content,flow/dpd/detail_route.tcl) $(DPD_SCRIPTS)
 	CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/detail_route.tcl 2>&1 | tee $(DPD_DIR)/logs/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# split the routed top's long clock wires, then hold the routed top to the
-# sign-off bars on its own extraction (flow/dpd/eco_check.tcl): where it
-# meets them, with threshold-voltage swaps at most, the check writes
-# 5_3_eco.odb with every wire unchanged; otherwise the repair step repairs
-# and routes what changed
+# split the routed top's long clock wires, then repair on its own
+# extraction, and route what changed
 ECO_OPENROAD = CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/eco.tcl
-ECO_CHECK_OPENROAD = CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/eco_check.tcl
 $(DPD_DIR)/5_3_clock.odb: $(DPD_DIR)/5_route.odb $(call content,flow/dpd/eco.tcl flow/dpd/clock_buffers.tcl) $(DPD_SCRIPTS)
 	ECO_STEP=clock $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_clock.log; test $${PIPESTATUS[0]} -eq 0
-$(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl flow/dpd/eco_check.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl flow/dpd/slow_wires.tcl) $(DPD_SCRIPTS)
+$(DPD_DIR)/5_3_eco.odb: $(DPD_DIR)/5_3_clock.odb $(call content,flow/dpd/eco.tcl flow/dpd/extract.tcl flow/dpd/clock_buffers.tcl flow/dpd/slow_wires.tcl) $(DPD_SCRIPTS)
 	EXTRACT_STAGE=5_3_clock CORNERS="SS FF" $(DPD_OPENROAD) flow/dpd/extract.tcl 2>&1 | tee $(DPD_DIR)/logs/5_3_extract.log; test $${PIPESTATUS[0]} -eq 0
-	rm -f $@
-	$(ECO_CHECK_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_check.log; test $${PIPESTATUS[0]} -eq 0
-	test -f $@ || { ECO_STEP=repair $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0; }
+	ECO_STEP=repair $(ECO_OPENROAD) 2>&1 | tee $(DPD_DIR)/logs/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # fit the global-route estimate's layer values to the routed top
 # Not part of the chain: it rewrites flow/dpd/layer_rc.tcl from the built
@@ -169,6 +163,17 @@ dpd-layer-rc: $(DPD_DIR)/5_3_eco.odb
 	RC_SPEF=$(DPD_DIR)/5_3_clock.spef RC_OUT=$(DPD_DIR)/reports/rc_sample.csv CORNERS="SS FF" \
 	  $(DPD_OPENROAD) flow/dpd/rc_sample.tcl 2>&1 | tee $(DPD_DIR)/logs/rc_sample.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) flow/dpd/rc_fit.py $(DPD_DIR)/reports/rc_sample.csv --source "$(RC_SOURCE)" --out flow/dpd/layer_rc.tcl
+
+# hold the routed top to the sign-off bars on its own extraction
+# Not part of the chain: flow/dpd/eco_check.tcl reads the clock step's
+# database and its extraction, lists the bars that they miss, tries
+# threshold-voltage swaps of the same outline on setup, hold and slew
+# misses, and writes the database to ECO_CHECK_OUT only if every bar is then
+# met (runs/eco-check.rst).
+.PHONY: dpd-eco-check
+dpd-eco-check: $(DPD_DIR)/5_3_eco.odb
+	ECO_CHECK_OUT=$(DPD_DIR)/5_3_eco_check.odb CORNERS="SS FF" $(DPD_MACRO_ENV) openroad -no_init -no_splash \
+	  -threads $(DPD_ROUTE_THREADS) -exit flow/dpd/eco_check.tcl 2>&1 | tee $(DPD_DIR)/logs/5_3_check.log; test $${PIPESTATUS[0]} -eq 0
 
 # fill, final database, DEF and netlist
 $(DPD_DIR)/6_final.odb: $(DPD_DIR)/5_3_eco.odb $(call content,flow/dpd/final.tcl)

@@ -1,11 +1,8 @@
 # Top-level ECO on the routed database
 #
-# Two steps, each in a session of its own, with a check between them
-# (flow/dpd/eco_check.tcl): where the clock step's database meets the
-# sign-off bars on its extraction, with threshold-voltage swaps at most, the
-# check writes 5_3_eco.odb and the repair step does not run. The clock step
-# splits the long clock wires and routes them, so that the repair step reads
-# their real wires: split inside the repair's session, the new halves would have no
+# Two steps, each in a session of its own. The clock step splits the long
+# clock wires and routes them, so that the repair step reads their real
+# wires: split inside the repair's session, the new halves would have no
 # parasitics and the tiles behind them wrong arrivals. The repair step
 # works on the extraction of the clock step's database (flow/dpd/extract.tcl)
 # at both corners. The earlier repairs worked on global-route estimates;

@@ -1,31 +1,38 @@
-# Top-level ECO stage, first step: does the routed top need an ECO route?
+# Top-level ECO stage: does the routed top need an ECO route?
 #
 # Reads the clock step's database with its extraction at both corners
 # (flow/dpd/extract.tcl) and holds it to the bars that sign-off holds it to,
-# each with a small guard: setup at SS and hold at SS and FF at least 1 ps,
-# every pin 10 ps or more under its slew limit (the cells' 320 ps; the
-# tiles' views set none on their pins, so neither repair nor sign-off holds
-# those to one) and within its capacitance limit, no
-# register clock pin over 60 ps at SS (sign-off allows 60 ps at TT, which on
-# the third layout read 6 to 10% under SS) and no port-register group over
-# 20 um from its clock buffer (the clock-tree stage's rule). Where the routed top meets
-# every bar, the repair step would only add margin, and its incremental
-# route takes about 45 minutes whatever it has to route (runs/run-time.rst):
-# the database passes on as 5_3_eco.odb unchanged.
+# each with a small guard: setup at SS and hold at SS and FF at least 1 ps
+# (hold with the scan enable free, so that the shift paths count), every
+# pin 10 ps or more under its slew limit (the cells' 320 ps; the tiles'
+# views set none on their pins, so neither repair nor sign-off holds those
+# to one) and within its capacitance limit, no register clock pin over
+# 60 ps at SS (sign-off allows 60 ps at TT, which on the third layout read
+# 6 to 10% under SS) and no port-register group over 20 um from its clock
+# buffer (the clock-tree stage's rule). Where the routed top meets every
+# bar, the ECO stage's repair would only add margin, and its incremental
+# route takes about 45 minutes whatever it has to route (runs/eco-check.rst):
+# the clock step's database is written unchanged.
 #
-# Where only setup or hold misses, threshold-voltage swaps come first: the
-# kit's L, R and SL cells of one function and size have the same outline,
-# pins and blockages (they differ in their implant layers alone), so a swap
-# changes no wire. A hold miss gets its data path's L cells swapped to R,
-# each kept only where the cell's pins keep 1 ps of setup; a setup miss gets
-# its data path's R cells swapped to L, each kept only where they keep 1 ps
-# of hold. No cell is swapped to SL, so the SLVT share stays as it was. If
-# the swaps meet every bar, the swapped database is 5_3_eco.odb; otherwise
-# nothing is written and the repair step (flow/dpd/eco.tcl) works on the
-# clock step's database as before.
+# Where only setup, hold or slew misses, threshold-voltage swaps come first:
+# the kit's L, R and SL cells of one function and size have the same
+# outline, pins and blockages (they differ in their implant layers alone),
+# so a swap changes no wire. A slew miss gets its driver swapped from R to
+# L, kept where it keeps 1 ps of hold and the slew comes down; a hold miss
+# gets its data path's L cells swapped to R, each kept only where the cell
+# keeps 1 ps of setup; a setup miss gets its data path's R cells swapped to
+# L, each kept only where it keeps 1 ps of hold. The flow loads no SL cell,
+# so the SLVT share stays as it was. If the swaps meet every bar, the
+# swapped database is written; otherwise nothing is.
+#
+# The database goes to ECO_CHECK_OUT (by default 5_3_eco.odb, as a step of
+# the ECO stage between its clock and repair steps). At this commit the
+# check is not in the flow's chain: make dpd-eco-check runs it on the built
+# top and writes 5_3_eco_check.odb.
 
 source flow/dpd/settings.tcl
 set out $::env(DPD_DIR)
+set written [expr {[info exists ::env(ECO_CHECK_OUT)] ? $::env(ECO_CHECK_OUT) : "$out/5_3_eco.odb"}]
 read_db $out/5_3_clock.odb
 source flow/common/platform.tcl
 set block [ord::get_db_block]
@@ -241,8 +248,8 @@ proc report_misses {label misses} {
 set misses [eco_misses]
 report_misses extraction $misses
 if {[llength $misses] == 0} {
-  file copy -force $out/5_3_clock.odb $out/5_3_eco.odb
-  puts "eco_check: wrote $out/5_3_eco.odb, the clock step's database unchanged"
+  file copy -force $out/5_3_clock.odb $written
+  puts "eco_check: wrote $written, the clock step's database unchanged"
   exit
 }
 set classes [lsort -unique [lmap miss $misses {lindex $miss 0}]]
@@ -263,8 +270,8 @@ if {"setup" in $classes} {
 set misses [eco_misses]
 report_misses "after $swaps swaps" $misses
 if {[llength $misses] == 0} {
-  write_db $out/5_3_eco.odb
-  puts "eco_check: wrote $out/5_3_eco.odb with $swaps threshold-voltage swaps and the wires unchanged"
+  write_db $written
+  puts "eco_check: wrote $written with $swaps threshold-voltage swaps and the wires unchanged"
   exit
 }
 puts "eco_check: the swaps leave misses; the repair step follows"
