@@ -271,3 +271,21 @@ stage's repair shrank (70 hold buffers against 541), but its incremental
 route stopped on DRT-1231 nine minutes into its first pass, which ran at
 release 1.1's pace; commit ``34bbe8d`` put the global route back to
 release 1.1's. No clean run was made.
+
+After release 1.1: the ECO stage without its route
+--------------------------------------------------
+
+An incremental route of the ECO stage costs about 45 minutes in its first
+two passes however little it routes: on the second fitted layout
+(``runs/eco-check.rst``) the ECO stage changed 60 cells, a tenth of release
+1.1's 583, and its route still took 51.8 minutes (passes of 24.2 and 21.7).
+The ECO stage is short only when it routes nothing. Commit ``ad61219`` puts
+a check between the ECO stage's clock and repair steps
+(``flow/dpd/eco_check.tcl``) that passes the routed top on unchanged when
+its extraction meets the sign-off bars, with threshold-voltage swaps of
+the same outline at most; commits ``319ffbe`` and ``a768c69`` give the
+global route a last repair so that the routed top meets them. On the
+second fitted layout the check found two setup endpoints and four pins
+over the slew limit, and the repair step ran; its global route took 64.4
+minutes against release 1.1's 45.7. Commit ``3eb1d3c`` puts the chain
+back at release 1.1's (see the record for the runs and what is open).

@@ -43,8 +43,21 @@ route on wires estimated with layer values fitted to the top's own
 extraction (`runs/gr-estimate.rst`); neither layout reached a final
 database (the second stopped in the ECO stage's incremental route on
 DRT-1231), and commit `34bbe8d` put the global route back to release
-1.1's. The flow at this commit builds release 1.1's layout: its chain's
-scripts and make rules are those of `61a67be`, plus tools outside the chain.
+1.1's. Commits `0519363` to `a768c69` then took the fitted estimate back
+with a last repair at the end of the global route, and put a check into
+the ECO stage that passes the routed top on with every wire unchanged when
+its extraction meets the sign-off bars (threshold-voltage swaps of the same
+outline at most), since the ECO stage's incremental route costs about 45
+minutes however little it routes (`runs/eco-check.rst`). On the layout that
+they built, the check found two setup endpoints and four long nets over the
+slew limit, so the repair step ran: it changed 60 cells (release 1.1: 583),
+and its route still took 51.8 minutes; the global route took 64 minutes
+(release 1.1: 46), and no layout of these commits is signed off. Commit
+`3eb1d3c` puts the chain back to release 1.1's. The flow at this
+commit builds release 1.1's layout: its chain's scripts and make rules are
+those of `61a67be` but for a dry run added to the clock buffer procedures,
+with which the tree stage wrote release 1.1's `4_cts.odb` byte for byte,
+plus tools outside the chain (the check among them).
 
 | target (slow corner, SS 0.63 V 100 C) | specification | measured | source |
 |---|---|---|---|
@@ -121,14 +134,27 @@ read-back, earliest clock-to-output included (`make views-check`,
 (`runs/tile-slices.rst`); the integration notes (`doc/integration.rst`).
 
 Open:
+- Run time, ECO stage: its incremental route costs about 45 minutes in
+  its first two passes however little it routes (51.8 minutes for 60
+  changed cells on the second fitted layout, against 50.9 for release
+  1.1's 583), so the ECO stage is short only when it routes nothing. The
+  ECO check (`flow/dpd/eco_check.tcl`, `make dpd-eco-check`, outside the
+  chain) passes a routed top on unchanged when its extraction meets the
+  sign-off bars, with threshold-voltage swaps of the same outline at most;
+  it has not yet passed a layout (`runs/eco-check.rst`). The global route
+  with the fitted estimate and the repairs that the check needs took 64
+  minutes or more, against 46; its slew and hold repairs (14 and 17
+  minutes) are its long steps after the router (18).
 - Run time, fitted estimate: with the global route's estimate fitted to
   the extraction, the ECO stage's repair shrank from 541 hold buffers and
-  583 changed cells to 70 and 151, but its incremental route stopped on
-  DRT-1231 (a flop's scan-enable pin left without an access point), and
-  in the 9 minutes it ran its first pass was no faster than release
-  1.1's: that pass visits the whole die, and its violations come mostly
-  from the rerouted neighbours of the changed cells
-  (`runs/gr-estimate.rst`). Not in the flow.
+  583 changed cells to 70 and 151 (first fitted layout) and 60 (second),
+  but the first layout's incremental route stopped on DRT-1231 (a flop's
+  scan-enable pin left without an access point) (`runs/gr-estimate.rst`).
+  Not in the flow.
+- The tiles' views set no slew limit on their input pins, so neither the
+  top's repairs nor sign-off hold the wires into the tiles to one (494.7 ps
+  read at a tile input on the second fitted layout's extraction; not read
+  on the signed-off layout).
 - Run time: the clean run of release 1.1 took 322 minutes (5 h 23 min;
   release 1.0: 345), inside six hours but not well inside, where a clean
   run is meant to leave a six-hour working session room to spare. Its
@@ -155,8 +181,6 @@ Open:
   route, on tile 7 and tile 6 into `u_hub.phi`), which the ECO stage then
   recovers on the extracted wires; `flow/dpd/route.tcl` has no setup repair
   after its reroute.
-- Each incremental detailed route of the ECO stage spends about 40 minutes
-  in its first two passes, however few nets changed.
 - Mutant survivors are listed in `runs/mutants.rst`, with the tests that
   answer them or the reason none can.
 - The four-state reset check simulates Yosys's elaboration of the RTL,
