@@ -138,8 +138,17 @@ ECO repair step
    incremental route took 51.8 minutes: passes of 24.2 and 21.7 minutes
    (1,321 and 114 violations after them) and six short ones, to 0
    violations. The whole ECO stage took 60 minutes (release 1.1: 58.4), on
-   a tenth of release 1.1's changed cells. This layout's final database and
-   GDS were built; it was not signed off.
+   a tenth of release 1.1's changed cells. It did not stop on DRT-1231.
+   This layout's final database and GDS were built; it was not signed off.
+
+DRT-1231 on the first fitted layout
+   A scratch run of the router's pin access alone on that layout's ECO
+   edits (``regressor_q[60]$_DFFE_PP_``, the pin that the route stopped
+   on) gave its scan-enable pin one preferred access point, as on the
+   database before the edits. The router raises DRT-1231 in a region's
+   worker when none of a pin's access points lies inside the region's
+   box, so the stop depends on where the regions' edges fall against the
+   pin, not on the pin having no access point. Not mended.
 
 The check with slew swaps on the same database
    With faster drivers for slew (commit ``a768c69``, a scratch copy run on
