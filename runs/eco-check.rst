@@ -160,8 +160,8 @@ The check with slew swaps on the same database
    and the hold buffer's input); the SL cells are not loaded by the flow,
    so no faster flavour was left.
 
-The third fitted layout (not finished)
---------------------------------------
+The third fitted layout (stopped after its global route)
+--------------------------------------------------------
 
 Commit ``a768c69`` changes the global route's last repair (hold first,
 slew last, wires cut at 80 um instead of 150) and prints the wall clock at
@@ -184,17 +184,19 @@ incremental route                           2.6
 second setup repair, incremental route      0.7        7 endpoints
 last hold repair                            1.2        26 endpoints, 31
                                                        buffers
-last slew repair (25% margin, 80 um)        over 18    still in its first
-                                                       pass over 53,218
-                                                       nets when this
-                                                       record was written
+last slew repair (25% margin, 80 um)        40.0       95 violations, 2,464
+                                                       buffers in 2,099
+                                                       nets
+incremental route, reports, database        3.7
 ==========================================  =========  ====================
 
-The hold repair, which reads 646 endpoints under its target with the
-allowance and puts in 87 buffers, took 17 minutes, and the slew repair
-with 80 um wires had not finished after 18: the stage was on its way to
-well over an hour, against release 1.1's 45.7 minutes. This layout was
-stopped before its detailed route.
+The stage took 103.4 minutes and ended far worse on its own estimate:
+setup -95.0 ps (TNS -2,185 ps), hold -5.1 ps, and 30 pins over the slew
+limit (worst ``wire15147/A`` at 383.6 ps), where the second layout's ended
+at -3.7 ps, +7.3 ps and one pin. Cutting every wire at 80 um put in three
+times the buffers of the first repair and moved the setup paths it crossed;
+it is not the way to the long one-load nets. The layout was stopped before
+its detailed route.
 
 What is open
 ------------
@@ -204,16 +206,20 @@ What is open
   on two setup endpoints (which its swaps mended) and four long one-load
   nets over the slew limit (two of which no swap could bring under).
 - The global route stage with the fitted estimate and its extra repairs
-  takes 64 minutes or more against release 1.1's 46, most of the gain of
-  an ECO stage without its route. Its slew repair (14 minutes) and hold
-  repair (17) are the long steps after the router itself (18).
+  takes 64 minutes against release 1.1's 46, most of the gain of an ECO
+  stage without its route. Its slew repair (14 minutes) and hold repair
+  (17) are the long steps after the router itself (18).
 - The slews of long one-load nets read 1.3 to 1.8 times their estimate
   once extracted; a repair of them in the global route stage that the
-  extraction would pass is not found yet (the 80 um cut did not finish).
+  extraction would pass is not found (the 80 um cut made the stage 103
+  minutes long and its setup -95 ps).
 - The tiles' views set no slew limit on their input pins, so neither
-  repair nor sign-off holds the top's wires into the tiles to one: on the
-  second fitted layout ``g_tile[4].u_tile/dir_phi_in[15]`` read 494.7 ps
-  extracted at SS (not the signed-off layout's figure, which was not
-  read).
+  repair nor sign-off holds the top's wires into the tiles to one. On the
+  signed-off layout (release 1.1's final database with the flow's own
+  extraction of it, timed at SS by a scratch copy of the calibration
+  script; its worst slacks, +6.0 ps setup at SS and +0.8 ps hold at FF,
+  equal sign-off's) four tile inputs read over 320 ps, worst
+  ``g_tile[2].u_tile/x_ext_i[3]`` at 413.1 ps; on the second fitted
+  layout ``g_tile[4].u_tile/dir_phi_in[15]`` read 494.7 ps.
 - The chain is back at release 1.1's (commit ``3eb1d3c``); taking the
   change back in is a revert of that commit.

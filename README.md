@@ -143,8 +143,9 @@ Open:
   sign-off bars, with threshold-voltage swaps of the same outline at most;
   it has not yet passed a layout (`runs/eco-check.rst`). The global route
   with the fitted estimate and the repairs that the check needs took 64
-  minutes or more, against 46; its slew and hold repairs (14 and 17
-  minutes) are its long steps after the router (18).
+  minutes, against 46; its slew and hold repairs (14 and 17 minutes) are
+  its long steps after the router (18), and cutting its wires at 80 um to
+  reach the long one-load nets made it 103 minutes long.
 - Run time, fitted estimate: with the global route's estimate fitted to
   the extraction, the ECO stage's repair shrank from 541 hold buffers and
   583 changed cells to 70 and 151 (first fitted layout) and 60 (second),
@@ -152,9 +153,11 @@ Open:
   scan-enable pin left without an access point) (`runs/gr-estimate.rst`).
   Not in the flow.
 - The tiles' views set no slew limit on their input pins, so neither the
-  top's repairs nor sign-off hold the wires into the tiles to one (494.7 ps
-  read at a tile input on the second fitted layout's extraction; not read
-  on the signed-off layout).
+  top's repairs nor sign-off hold the wires into the tiles to one: on the
+  signed-off layout four tile inputs read over 320 ps at SS, worst
+  `g_tile[2].u_tile/x_ext_i[3]` at 413.1 ps (the flow's own extraction of
+  release 1.1's final database, read by a scratch script,
+  `runs/eco-check.rst`).
 - Run time: the clean run of release 1.1 took 322 minutes (5 h 23 min;
   release 1.0: 345), inside six hours but not well inside, where a clean
   run is meant to leave a six-hour working session room to spare. Its
