@@ -140,7 +140,7 @@ are ignored, and so is a beat to an address not listed.
      - settle
      - 15:0
      - 256
-     - cycles between an accepted status beat and the first beat of the next block
+     - the next block's first sample beat is accepted at the earliest settle + 4 cycles after an accepted status beat
    * - 0x05
      - control
      - 0
@@ -157,9 +157,10 @@ are ignored, and so is a beat to an address not listed.
      - 0
      - reset coefficients (a request)
 
-Scale, step and pivot floor are taken when a block's processing starts, so a
-beat that arrives during a capture acts on the next one. The settle count is
-taken when the status beat is accepted.
+Scale, step and pivot floor are taken two cycles after a block's last sample
+beat, so a beat accepted up to then acts on that block and a later one on the
+next block. The settle count is taken when the status beat is accepted, and a
+settle beat accepted in that cycle acts on the next one.
 
 Engine sequence
 ---------------
@@ -171,7 +172,10 @@ solve and send.
    continuous mode is on, no update is waiting to be sent, and the settle count
    has elapsed since the last accepted status beat. The pending arm request is
    then cleared.
-2. In fill, the next 256 sample beats are written to the buffer, which
+2. In fill, the block takes the first 256 sample beats accepted from 4 cycles
+   after the later of the arm beat (or the beat that turns continuous mode on)
+   and the status beat's acceptance plus the settle count. Earlier sample
+   beats are dropped and counted. The block is written to the buffer, which
    alternates between the two buffers from block to block.
 3. In process, the block's 253 rows are rotated into the factor of each band.
 4. In solve, both bands are solved and the coefficients are stepped.
@@ -179,17 +183,45 @@ solve and send.
    stream. When the status beat is accepted the settle count starts, and the
    engine returns to idle.
 
+The latencies seen at the ports are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - block's last sample beat
+     - first coefficient beat of its update
+     - 11,741 at N = 16, 11,840 at N = 18
+   * - coefficient-reset beat acted on at once (idle or fill)
+     - first beat of the reset-set update
+     - 6
+   * - first cycle with ``s_axis_tready`` at 1 after reset
+     - first beat of update 0
+     - 2
+   * - accepted beat of an update
+     - next beat of that update
+     - 1
+
 An arm request that arrives in any state other than idle is held until the
 engine is next idle and the settle count has elapsed, so every block is
 captured under the coefficients that the actuator holds. A second arm request
 while one is pending has no further effect.
 
-A coefficient-reset request discards the block being filled, if any. It is
-acted on in idle or fill at once, at the end of process in place of solve, and
-in solve or send after the update has been sent. Requests that arrive while
-one is pending are merged. The store is then loaded with the reset
-set, which is sent as an update with the reset bit set in its status word. A
-pending arm request stays pending.
+A coefficient-reset request discards the block being filled, if any. Sample
+beats accepted in the three cycles after the reset beat still go to the
+discarded block and are not counted. The request is acted on in idle or fill at
+once, at the end of process in place of solve, and in solve or send after the
+update has been sent. A reset beat replaces the solve if it is accepted at
+least 623 cycles before the update's first coefficient beat would be presented,
+which is up to 11,118 cycles after the block's last sample beat at N = 16
+(11,217 at N = 18). A later one acts after the update. A request is pending
+until it is acted on, which in idle or fill is two cycles after its beat. One
+that arrives while another waits for the end of process or for an update to be
+sent is merged with it, and any other gives its own reset-set update. The store
+is then loaded with the reset set, which is sent as an update with the reset
+bit set in its status word. A pending arm request stays pending.
 
 Output stream
 -------------
@@ -219,9 +251,9 @@ coefficients 0 to 15, followed by one status beat.
    * - bits
      - field
    * - 15:0
-     - band A pivot flags, bit i - 1 for row i
+     - band A pivot flags, bit i - 1 for row i, 0 in a reset-set update
    * - 31:16
-     - band B pivot flags
+     - band B pivot flags, 0 in a reset-set update
    * - 47:32
      - sample beats dropped since the previous status beat, saturating at 65535
    * - 55:48
@@ -229,7 +261,7 @@ coefficients 0 to 15, followed by one status beat.
    * - 56
      - reset set: this update is the reset set
    * - 57
-     - saturation: a coefficient component saturated in this update
+     - saturation: a coefficient component saturated in this update, 0 in a reset-set update
    * - 63:58
      - zero
 
@@ -261,17 +293,17 @@ before its reset arrived.
 
 From the cycle after the first rising edge at which ``rst_n`` is sampled low
 until the first cycle after the first rising edge at which it is sampled high,
-``s_axis_tready`` and ``m_axis_tvalid`` are 0. Both are registers, so in the
-cycle in which ``rst_n`` first falls they still show their earlier values. An
-input beat accepted in that cycle is lost with the rest of the block, and a
-configuration beat among them changes no register. An output beat accepted in
-that cycle is transferred. One offered but not accepted is withdrawn, and the
-beats after it in its update are never sent. A beat offered in that first cycle
-is not taken, and it is taken in the next cycle. Reset returns every register
-listed above to its reset value, drops a block being filled or processed, and
-clears the drop count and the sequence number. After reset the engine sends the
-reset set as update 0, and arms only after its status beat has been accepted
-and the settle count has elapsed.
+``s_axis_tready`` and ``m_axis_tvalid`` are 0. Both are driven from registers,
+so in the cycle in which ``rst_n`` first falls they still show their earlier
+values. An input beat accepted in that cycle is lost with the rest of the
+block, and a configuration beat among them changes no register. An output beat
+accepted in that cycle is transferred. One offered but not accepted is
+withdrawn, and the beats after it in its update are never sent. A beat offered
+in that first cycle is not taken, and it is taken in the next cycle. Reset
+returns every register listed above to its reset value, drops a block being
+filled or processed, and clears the drop count and the sequence number. After
+reset the engine sends the reset set as update 0, and arms only after its
+status beat has been accepted and the settle count has elapsed.
 
 Requests that meet
 ------------------
@@ -301,6 +333,10 @@ Requests that meet
        discards the block being filled.
    * - arm and coefficient-reset requests in one beat
      - The reset set is sent first, and the block is armed after it.
+   * - arm, then a coefficient reset in a later beat
+     - If the arm has started a fill, the reset discards it and no arm stays
+       pending, so no block follows the reset set. An arm still held stays
+       pending, and the block is armed after the reset set.
    * - arm request while the engine is busy
      - The request is held until the engine is idle, no update is waiting
        and the settle count has elapsed. A second arm request while one is
@@ -317,7 +353,8 @@ Requests that meet
      - A status beat offered but not accepted when ``rst_n`` is first sampled
        low is withdrawn and never sent. One accepted in that cycle is
        transferred. Either way the next update is
-       the reset set, numbered 0, with a drop count of 0.
+       the reset set, numbered 0, whose drop count counts the sample beats
+       dropped since the reset ended.
 
 Ports of the tile
 -----------------
@@ -395,7 +432,7 @@ pipeline in the specification, counted from the operation's issue in cycle 0.
    * - ``fac_raddr``, ``fac_ren``
      - out
      - 6, 1
-     - bank read in cycle N - 1
+     - bank read in cycle N - 1, for every operation (a row-0 operation too, which ignores the data)
    * - ``fac_rdata``
      - in
      - 40
@@ -411,7 +448,7 @@ pipeline in the specification, counted from the operation's issue in cycle 0.
    * - ``dir_theta_req_valid``, ``dir_theta_req_band``, ``dir_theta_req_row``
      - out
      - 1, 1, 4
-     - θ request in cycle N, registered by the hub
+     - θ request in cycle N, registered by the hub, for internal and error-column operations only (never for a boundary)
    * - ``dir_theta_in``
      - in
      - N

@@ -359,8 +359,9 @@ module dpd_tb;
     judged = in_service || falling;
     output_fire = judged && m_axis_tvalid === 1'b1 && m_axis_tready;
 
-    // Check the ready and valid levels around reset. Both are registers, so
-    // the cycle in which rst_n first falls still shows the earlier values.
+    // Check the ready and valid levels around reset. Both are driven from
+    // registers, so the cycle in which rst_n first falls still shows the
+    // earlier values.
     if (reset_seen && in_reset && (rst_n || low_edges > 0)) begin
       if (!rst_n)
         reset_phase = $sformatf("at rising edge %0d with rst_n low", low_edges + 1);
