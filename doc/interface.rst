@@ -171,12 +171,15 @@ solve and send.
 1. In idle, a block starts filling when an arm request is pending or
    continuous mode is on, no update is waiting to be sent, and the settle count
    has elapsed since the last accepted status beat. The pending arm request is
-   then cleared.
+   then cleared. This happens at T, the later of the arm beat (or the beat
+   that turns continuous mode on) and the status beat's acceptance plus the
+   settle count. Requests take effect in the order of their beats, so an arm
+   or coefficient-reset beat accepted at T or earlier finds the arm pending,
+   and one accepted later finds the fill started.
 2. In fill, the block takes the first 256 sample beats accepted from 4 cycles
-   after the later of the arm beat (or the beat that turns continuous mode on)
-   and the status beat's acceptance plus the settle count. Earlier sample
-   beats are dropped and counted. The block is written to the buffer, which
-   alternates between the two buffers from block to block.
+   after T. Earlier sample beats are dropped and counted. The block is
+   written to the buffer, which alternates between the two buffers from
+   block to block.
 3. In process, the block's 253 rows are rotated into the factor of each band.
 4. In solve, both bands are solved and the coefficients are stepped.
 5. In send, 32 coefficient beats and one status beat leave on the output
@@ -193,7 +196,7 @@ The latencies seen at the ports are these:
      - cycles
    * - block's last sample beat
      - first coefficient beat of its update
-     - 11,741 at N = 16, 11,840 at N = 18
+     - 11,741 at N = 16, 11,791 at N = 17, 11,840 at N = 18
    * - coefficient-reset beat acted on at once (idle or fill)
      - first beat of the reset-set update
      - 6
@@ -216,8 +219,8 @@ once, at the end of process in place of solve, and in solve or send after the
 update has been sent. A reset beat replaces the solve if it is accepted at
 least 623 cycles before the update's first coefficient beat would be presented,
 which is up to 11,118 cycles after the block's last sample beat at N = 16
-(11,217 at N = 18). A later one acts after the update. A request is pending
-until it is acted on, which in idle or fill is two cycles after its beat. One
+(11,168 at N = 17, 11,217 at N = 18). A later one acts after the update. A
+request acted on in idle or fill stops being pending at its beat. One
 that arrives while another waits for the end of process or for an update to be
 sent is merged with it, and any other gives its own reset-set update. The store
 is then loaded with the reset set, which is sent as an update with the reset
@@ -334,13 +337,16 @@ Requests that meet
    * - arm and coefficient-reset requests in one beat
      - The reset set is sent first, and the block is armed after it.
    * - arm, then a coefficient reset in a later beat
-     - If the arm has started a fill, the reset discards it and no arm stays
-       pending, so no block follows the reset set. An arm still held stays
-       pending, and the block is armed after the reset set.
+     - A reset beat accepted after T (Engine sequence, step 1) finds the
+       fill started: it discards the fill, no arm stays pending, and no block
+       follows the reset set. One accepted at T or earlier finds the arm
+       pending, which stays pending, and the block is armed after the reset
+       set.
    * - arm request while the engine is busy
      - The request is held until the engine is idle, no update is waiting
-       and the settle count has elapsed. A second arm request while one is
-       pending has no further effect.
+       and the settle count has elapsed. A second arm request accepted at T
+       or earlier (Engine sequence, step 1) meets the pending one and has no
+       further effect. One accepted later is pending for the next block.
    * - output stall during an update
      - Each beat holds until it is accepted. The next block is not armed
        until the status beat is accepted and the settle count has elapsed,
